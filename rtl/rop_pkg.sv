@@ -3,8 +3,12 @@ package rop_pkg;
   // sizing
   localparam int LANES = 4;
   localparam int QUAD_DEPTH = 4;
-  localparam int FLIGHT_ENTRIES = 2 * LANES + 2;
+  localparam int FLIGHT_ENTRIES = 2 * LANES + 8;
+  localparam int ENTRY_BITS = $clog2(FLIGHT_ENTRIES);
+  localparam int LANE_BITS = $clog2(LANES);
+  localparam int ISSUE_DEPTH = 4;
   localparam int FILL_DEPTH = 4;
+  localparam int FILL_BITS = $clog2(FILL_DEPTH);
   localparam int EVICT_DEPTH = 4;
   localparam int BANKS = 8;
 

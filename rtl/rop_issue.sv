@@ -1,0 +1,623 @@
+module rop_issue
+  import rop_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic                              item_valid,
+  input  logic                              item_fill,
+  input  logic                              item_fp16,
+  input  logic [7:0]                        item_addr,
+  input  logic [2:0]                        item_bank,
+  input  logic [FILL_BITS-1:0]              item_fill_index,
+  input  logic [127:0]                      item_src,
+  input  logic [127:0]                      item_fs,
+  input  logic [127:0]                      item_fd,
+  input  logic [11:0]                       item_op,
+  input  logic                              item_clamp,
+  output logic [2:0]                        queue_count,
+  output logic [ENTRY_BITS:0]               entries_busy,
+
+  output logic [FILL_BITS-1:0]              fill_read_index,
+  input  logic [127:0]                      fill_read_data,
+  output logic                              fill_taken,
+
+  output logic [LANES-1:0]                  p1_valid,
+  output logic [LANES-1:0]                  p1_fp16,
+  output logic [LANES-1:0][2:0]             p1_op,
+  output logic [LANES-1:0]                  p1_clamp,
+  output logic [LANES-1:0][31:0]            p1_src,
+  output logic [LANES-1:0][31:0]            p1_fs,
+  output logic [LANES-1:0][31:0]            p1_fd,
+
+  output logic [LANES-1:0][BANKS-1:0]       dst_bank,
+  output logic [LANES-1:0][1:0]             dst_field,
+  output logic [LANES-1:0]                  dst_fp16,
+  output logic [LANES-1:0]                  dst_forward,
+  output logic [LANES-1:0][LANES-1:0]       dst_source,
+  output logic [LANES-1:0]                  dst_hold,
+
+  output logic [BANKS-1:0][3:0][LANES-1:0]  write_result,
+  output logic [BANKS-1:0][3:0][LANES-1:0]  write_hold,
+  output logic [BANKS-1:0]                  write_fp16,
+  output logic [BANKS-1:0]                  write_fill,
+  output logic [127:0]                      write_fill_data,
+
+  output logic [BANKS-1:0]                  bank_ce,
+  output logic [BANKS-1:0]                  bank_we,
+  output logic [BANKS-1:0][7:0]             bank_addr,
+
+  output logic                              idle
+);
+
+  localparam int RECORD_DEPTH = 16;
+  localparam bit SPLIT_WORDS = (LANES != 4);
+
+  // issue queue
+  logic [ISSUE_DEPTH-1:0]                queue_fill;
+  logic [ISSUE_DEPTH-1:0]                queue_fp16;
+  logic [7:0]                            queue_addr [ISSUE_DEPTH];
+  logic [2:0]                            queue_bank [ISSUE_DEPTH];
+  logic [FILL_BITS-1:0]                  queue_fill_index [ISSUE_DEPTH];
+  logic [127:0]                          queue_src [ISSUE_DEPTH];
+  logic [127:0]                          queue_fs [ISSUE_DEPTH];
+  logic [127:0]                          queue_fd [ISSUE_DEPTH];
+  logic [11:0]                           queue_op [ISSUE_DEPTH];
+  logic [ISSUE_DEPTH-1:0]                queue_clamp;
+  logic [ENTRY_BITS-1:0]                 queue_entry [ISSUE_DEPTH];
+  logic [ISSUE_DEPTH-1:0]                queue_hit_valid;
+  logic [ENTRY_BITS-1:0]                 queue_hit [ISSUE_DEPTH];
+  logic [FLIGHT_ENTRIES-1:0]             queue_fill_hits [ISSUE_DEPTH];
+  logic [3:0]                            queue_remaining [ISSUE_DEPTH];
+  logic [3:0]                            queue_waited [ISSUE_DEPTH];
+  logic [1:0]                            queue_head;
+  logic [2:0]                            queue_used;
+
+  // in-flight table
+  logic [FLIGHT_ENTRIES-1:0]             entry_busy;
+  logic [FLIGHT_ENTRIES-1:0]             entry_issued;
+  logic [FLIGHT_ENTRIES-1:0]             entry_visible;
+  logic [7:0]                            entry_addr [FLIGHT_ENTRIES];
+  logic [2:0]                            entry_bank [FLIGHT_ENTRIES];
+  logic [FLIGHT_ENTRIES-1:0]             entry_fp16;
+  logic [4:0]                            entry_age [FLIGHT_ENTRIES];
+  logic [3:0]                            entry_late [FLIGHT_ENTRIES];
+  logic [LANE_BITS-1:0]                  entry_lane [FLIGHT_ENTRIES][4];
+  logic [ENTRY_BITS-1:0]                 assign_pointer;
+
+  // job records, stage k is k cycles after issue
+  logic [LANES-1:0]                      record_valid [1:RECORD_DEPTH];
+  logic [ENTRY_BITS-1:0]                 record_entry [1:RECORD_DEPTH][LANES];
+  logic [1:0]                            record_channel [1:RECORD_DEPTH][LANES];
+  logic [LANES-1:0]                      record_word_last [1:RECORD_DEPTH];
+  logic [LANES-1:0]                      record_pixel_last [1:RECORD_DEPTH];
+  logic [LANES-1:0]                      record_forward [1:7];
+  logic [LANES-1:0]                      record_hold [1:7];
+  logic [LANE_BITS-1:0]                  record_source [1:7][LANES];
+
+  logic                                  issue_phase;
+  logic                                  fill_stage_valid;
+  logic [7:0]                            fill_stage_addr;
+  logic [2:0]                            fill_stage_bank;
+  logic [127:0]                          fill_stage_data;
+
+  function automatic logic [2:0] channel_bank(input logic fp16, input logic [2:0] bank, input logic [1:0] channel);
+    channel_bank = fp16 ? bank : {bank[2:1], channel[1]};
+  endfunction
+
+  function automatic logic [3:0] channel_quarters(input logic fp16, input logic [1:0] channel);
+    if (fp16)
+      channel_quarters = 4'b0001 << channel;
+    else
+      channel_quarters = channel[0] ? 4'b1100 : 4'b0011;
+  endfunction
+
+  function automatic logic [1:0] first_remaining(input logic [3:0] remaining);
+    first_remaining = remaining[0] ? 2'd0 : remaining[1] ? 2'd1 : remaining[2] ? 2'd2 : 2'd3;
+  endfunction
+
+  function automatic logic [ISSUE_DEPTH-1:0] bit_at(input logic [1:0] index);
+    bit_at = '0;
+    bit_at[index] = 1'b1;
+  endfunction
+
+  // insertion compare
+  logic [FLIGHT_ENTRIES-1:0]             pixel_match;
+  logic [FLIGHT_ENTRIES-1:0]             fill_match;
+  logic                                  insert_hit_valid;
+  logic [ENTRY_BITS-1:0]                 insert_hit;
+
+  always_comb begin
+    for (int e = 0; e < FLIGHT_ENTRIES; e++) begin
+      pixel_match[e] = entry_visible[e] && entry_addr[e] == item_addr && entry_bank[e] == item_bank;
+      fill_match[e] = entry_visible[e] && entry_addr[e] == item_addr && entry_bank[e][2:1] == item_bank[2:1];
+    end
+  end
+
+  always_comb begin
+    insert_hit_valid = |pixel_match;
+    insert_hit = '0;
+    for (int e = 0; e < FLIGHT_ENTRIES; e++)
+      if (pixel_match[e])
+        insert_hit = insert_hit | ENTRY_BITS'(e);
+  end
+
+  // queue fronts
+  logic [1:0] front0;
+  logic [1:0] front1;
+  logic       front0_valid;
+  logic       front1_valid;
+
+  assign front0 = queue_head;
+  assign front1 = queue_head + 2'd1;
+  assign front0_valid = queue_used != 3'd0;
+  assign front1_valid = queue_used > 3'd1;
+
+  // banks written two cycles from now
+  logic [BANKS-1:0] banks_written_soon;
+
+  always_comb begin
+    banks_written_soon = '0;
+    for (int l = 0; l < LANES; l++)
+      if (record_valid[12][l] && record_word_last[12][l])
+        banks_written_soon[channel_bank(entry_fp16[record_entry[12][l]], entry_bank[record_entry[12][l]], record_channel[12][l])] = 1'b1;
+  end
+
+  // hazard test of one pixel
+  function automatic logic [3:0] channel_ready(input logic hit_valid, input logic [ENTRY_BITS-1:0] hit,
+                                               input logic [FLIGHT_ENTRIES-1:0] busy, input logic [FLIGHT_ENTRIES-1:0] issued,
+                                               input logic [4:0] age, input logic [3:0] late);
+    logic live;
+    live = hit_valid && busy[hit] && issued[hit];
+    for (int c = 0; c < 4; c++)
+      channel_ready[c] = !live || age >= 5'd6 + (late[c] ? 5'd2 : 5'd0);
+  endfunction
+
+  logic [3:0] ready0;
+  logic [3:0] ready1;
+  logic       fill_clear0;
+  logic       fill_clear1;
+
+  assign ready0 = channel_ready(queue_hit_valid[front0], queue_hit[front0], entry_busy, entry_issued,
+                                entry_age[queue_hit[front0]], entry_late[queue_hit[front0]]);
+  assign ready1 = channel_ready(queue_hit_valid[front1], queue_hit[front1], entry_busy, entry_issued,
+                                entry_age[queue_hit[front1]], entry_late[queue_hit[front1]]);
+  assign fill_clear0 = !(|(queue_fill_hits[front0] & entry_busy & entry_issued))
+                       && !banks_written_soon[queue_bank[front0]] && !banks_written_soon[queue_bank[front0] | 3'd1];
+  assign fill_clear1 = !(|(queue_fill_hits[front1] & entry_busy & entry_issued))
+                       && !banks_written_soon[queue_bank[front1]] && !banks_written_soon[queue_bank[front1] | 3'd1];
+
+  // job packing
+  logic [3:0] take0;
+  logic [3:0] take1;
+  logic       issue0;
+  logic       issue1;
+  logic       done0;
+  logic       done1;
+  logic [3:0] count0;
+  logic [3:0] count1;
+  logic       fill_issue;
+  logic [1:0] fill_front;
+
+  always_comb begin
+    logic [3:0] room;
+    logic       open;
+    logic       overlap;
+    logic       producer_ahead;
+
+    open = 1'b1;
+    take0 = '0;
+    take1 = '0;
+    count0 = '0;
+    count1 = '0;
+    issue0 = 1'b0;
+    issue1 = 1'b0;
+    done0 = 1'b0;
+    done1 = 1'b0;
+    fill_issue = 1'b0;
+    fill_front = front0;
+
+    if (issue_phase && front0_valid) begin
+      if (queue_fill[front0]) begin
+        issue0 = fill_clear0;
+        done0 = fill_clear0;
+        fill_issue = fill_clear0;
+      end else begin
+        open = 1'b1;
+        for (int c = 0; c < 4; c++)
+          if (queue_remaining[front0][c]) begin
+            open = open && ready0[c] && count0 < 4'(LANES);
+            if (open) begin
+              take0[c] = 1'b1;
+              count0 = count0 + 4'd1;
+            end
+          end
+        issue0 = |take0;
+        done0 = take0 == queue_remaining[front0];
+      end
+    end
+
+    room = 4'(LANES) - count0;
+    overlap = queue_fp16[front1] ? queue_bank[front0] == queue_bank[front1]
+                                 : queue_bank[front0][2:1] == queue_bank[front1][2:1];
+    producer_ahead = !queue_fill[front0] && queue_hit_valid[front1] && queue_hit[front1] == queue_entry[front0];
+
+    if (done0 && front1_valid) begin
+      if (queue_fill[front1]) begin
+        if (!queue_fill[front0] && fill_clear1 && !queue_fill_hits[front1][queue_entry[front0]]) begin
+          issue1 = 1'b1;
+          done1 = 1'b1;
+          fill_issue = 1'b1;
+          fill_front = front1;
+        end
+      end else if (!(issue0 && !queue_fill[front0] && overlap) && !producer_ahead) begin
+        open = 1'b1;
+        for (int c = 0; c < 4; c++) begin
+          open = open && ready1[c] && count1 < room;
+          if (open) begin
+            take1[c] = 1'b1;
+            count1 = count1 + 4'd1;
+          end
+        end
+        issue1 = |take1;
+        done1 = take1 == 4'b1111;
+      end
+    end
+  end
+
+  assign fill_read_index = queue_fill_index[fill_front];
+  assign fill_taken = fill_issue;
+
+  // lane assignment
+  logic [LANES-1:0]       lane_take;
+  logic [LANES-1:0]       lane_second;
+  logic [1:0]             lane_channel [LANES];
+
+  always_comb begin
+    logic [1:0] start0;
+    start0 = first_remaining(queue_remaining[front0]);
+    for (int l = 0; l < LANES; l++) begin
+      lane_take[l] = 1'b0;
+      lane_second[l] = 1'b0;
+      lane_channel[l] = '0;
+      if (!queue_fill[front0] && 4'(l) < count0) begin
+        lane_take[l] = 1'b1;
+        lane_channel[l] = start0 + 2'(l);
+      end else if (!queue_fill[front1] && 4'(l) < count0 + count1) begin
+        lane_take[l] = 1'b1;
+        lane_second[l] = 1'b1;
+        lane_channel[l] = 2'(4'(l) - count0);
+      end
+    end
+  end
+
+  // per-lane job details
+  logic [LANES-1:0]                 job_word_last;
+  logic [LANES-1:0]                 job_pixel_last;
+  logic [LANES-1:0]                 job_forward;
+  logic [LANES-1:0]                 job_hold;
+  logic [LANE_BITS-1:0]             job_source [LANES];
+  logic [ENTRY_BITS-1:0]            job_entry [LANES];
+  logic [LANES-1:0]                 job_late_hit;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0]            slot;
+      logic [1:0]            channel;
+      logic [3:0]            left;
+      logic                  hit_valid;
+      logic [ENTRY_BITS-1:0] hit;
+      logic                  live;
+      logic [4:0]            gap;
+      logic                  word_late;
+
+      slot = lane_second[l] ? front1 : front0;
+      channel = lane_channel[l];
+      left = queue_remaining[slot] & ~(lane_second[l] ? take1 : take0);
+      job_entry[l] = queue_entry[slot];
+      job_pixel_last[l] = left == 4'b0000;
+      job_word_last[l] = queue_fp16[slot] ? left == 4'b0000
+                                          : (channel[1] ? left[3:2] == 2'b00 : left[1:0] == 2'b00);
+      hit_valid = queue_hit_valid[slot];
+      hit = queue_hit[slot];
+      live = hit_valid && entry_busy[hit] && entry_issued[hit];
+      gap = entry_age[hit] - (entry_late[hit][channel] ? 5'd2 : 5'd0);
+      word_late = entry_fp16[hit] ? |entry_late[hit]
+                                  : (channel[1] ? |entry_late[hit][3:2] : |entry_late[hit][1:0]);
+      job_forward[l] = live && (gap == 5'd6 || (SPLIT_WORDS && gap == 5'd8 && !entry_late[hit][channel] && word_late));
+      job_hold[l] = SPLIT_WORDS && live && gap == 5'd8;
+      job_source[l] = entry_lane[hit][channel];
+      job_late_hit[l] = live && gap != 5'd6 && queue_waited[slot][channel];
+    end
+  end
+
+  // queue update
+  logic [1:0] pops;
+  logic       push;
+
+  assign pops = {1'b0, done0} + {1'b0, done1};
+  assign push = item_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_used <= '0;
+    end else begin
+      queue_head <= queue_head + pops;
+      queue_used <= queue_used + {2'b00, push} - {1'b0, pops};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] tail;
+    tail = queue_head + queue_used[1:0];
+    if (push) begin
+      queue_fill[tail] <= item_fill;
+      queue_fp16[tail] <= item_fp16;
+      queue_addr[tail] <= item_addr;
+      queue_bank[tail] <= item_bank;
+      queue_fill_index[tail] <= item_fill_index;
+      queue_src[tail] <= item_src;
+      queue_fs[tail] <= item_fs;
+      queue_fd[tail] <= item_fd;
+      queue_op[tail] <= item_op;
+      queue_clamp[tail] <= item_clamp;
+      queue_entry[tail] <= assign_pointer;
+      queue_hit_valid[tail] <= !item_fill && insert_hit_valid;
+      queue_hit[tail] <= insert_hit;
+      queue_fill_hits[tail] <= item_fill ? fill_match : '0;
+      queue_remaining[tail] <= 4'b1111;
+      queue_waited[tail] <= 4'b0000;
+    end
+    if (issue0 && !queue_fill[front0])
+      queue_remaining[front0] <= queue_remaining[front0] & ~take0;
+    if (issue1 && !queue_fill[front1])
+      queue_remaining[front1] <= queue_remaining[front1] & ~take1;
+    if (issue_phase && front0_valid && !queue_fill[front0])
+      queue_waited[front0] <= queue_waited[front0] | (queue_remaining[front0] & ~ready0);
+  end
+
+  assign queue_count = queue_used;
+
+  // in-flight table
+  logic [FLIGHT_ENTRIES-1:0] retire;
+
+  always_comb begin
+    retire = '0;
+    for (int l = 0; l < LANES; l++)
+      if (record_valid[14][l] && record_pixel_last[14][l])
+        retire[record_entry[14][l]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_busy <= '0;
+      entry_issued <= '0;
+      entry_visible <= '0;
+      assign_pointer <= '0;
+    end else begin
+      for (int e = 0; e < FLIGHT_ENTRIES; e++) begin
+        if (retire[e]) begin
+          entry_busy[e] <= 1'b0;
+          entry_issued[e] <= 1'b0;
+          entry_visible[e] <= 1'b0;
+        end
+        if (push && !item_fill && insert_hit_valid && pixel_match[e])
+          entry_visible[e] <= 1'b0;
+      end
+      if (push && !item_fill) begin
+        entry_busy[assign_pointer] <= 1'b1;
+        entry_issued[assign_pointer] <= 1'b0;
+        entry_visible[assign_pointer] <= 1'b1;
+        assign_pointer <= assign_pointer == ENTRY_BITS'(FLIGHT_ENTRIES - 1) ? '0 : assign_pointer + 1'b1;
+      end
+      if (issue0 && !queue_fill[front0])
+        entry_issued[queue_entry[front0]] <= 1'b1;
+      if (issue1 && !queue_fill[front1])
+        entry_issued[queue_entry[front1]] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FLIGHT_ENTRIES; e++)
+      if (entry_age[e] != 5'd31)
+        entry_age[e] <= entry_age[e] + 5'd1;
+    if (push && !item_fill) begin
+      entry_addr[assign_pointer] <= item_addr;
+      entry_bank[assign_pointer] <= item_bank;
+      entry_fp16[assign_pointer] <= item_fp16;
+    end
+    if (issue0 && !queue_fill[front0] && queue_remaining[front0] == 4'b1111) begin
+      entry_age[queue_entry[front0]] <= 5'd1;
+      entry_late[queue_entry[front0]] <= ~take0;
+    end
+    if (issue1 && !queue_fill[front1] && queue_remaining[front1] == 4'b1111) begin
+      entry_age[queue_entry[front1]] <= 5'd1;
+      entry_late[queue_entry[front1]] <= ~take1;
+    end
+    for (int l = 0; l < LANES; l++)
+      if (issue_phase && lane_take[l])
+        entry_lane[job_entry[l]][lane_channel[l]] <= LANE_BITS'(l);
+  end
+
+  // issue register and job records
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_phase <= 1'b0;
+      for (int k = 1; k <= RECORD_DEPTH; k++)
+        record_valid[k] <= '0;
+    end else begin
+      issue_phase <= !issue_phase;
+      for (int l = 0; l < LANES; l++)
+        record_valid[1][l] <= issue_phase && lane_take[l];
+      for (int k = 2; k <= RECORD_DEPTH; k++)
+        record_valid[k] <= record_valid[k-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      record_entry[1][l] <= job_entry[l];
+      record_channel[1][l] <= lane_channel[l];
+      record_source[1][l] <= job_source[l];
+      for (int k = 2; k <= RECORD_DEPTH; k++) begin
+        record_entry[k][l] <= record_entry[k-1][l];
+        record_channel[k][l] <= record_channel[k-1][l];
+      end
+      for (int k = 2; k <= 7; k++)
+        record_source[k][l] <= record_source[k-1][l];
+    end
+    record_word_last[1] <= job_word_last;
+    record_pixel_last[1] <= job_pixel_last;
+    record_forward[1] <= job_forward;
+    record_hold[1] <= job_hold;
+    for (int k = 2; k <= RECORD_DEPTH; k++) begin
+      record_word_last[k] <= record_word_last[k-1];
+      record_pixel_last[k] <= record_pixel_last[k-1];
+    end
+    for (int k = 2; k <= 7; k++) begin
+      record_forward[k] <= record_forward[k-1];
+      record_hold[k] <= record_hold[k-1];
+    end
+  end
+
+  // pass 1 operands
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [1:0] slot;
+      logic [1:0] channel;
+      slot = lane_second[l] ? front1 : front0;
+      channel = lane_channel[l];
+      p1_fp16[l] <= queue_fp16[slot];
+      p1_op[l] <= queue_op[slot][3*channel +: 3];
+      p1_clamp[l] <= queue_clamp[slot];
+      p1_src[l] <= queue_src[slot][32*channel +: 32];
+      p1_fs[l] <= queue_fs[slot][32*channel +: 32];
+      p1_fd[l] <= queue_fd[slot][32*channel +: 32];
+    end
+  end
+
+  assign p1_valid = record_valid[1];
+
+  // fill beat on its way to the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_stage_valid <= 1'b0;
+    else
+      fill_stage_valid <= fill_issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_issue) begin
+      fill_stage_addr <= queue_addr[fill_front];
+      fill_stage_bank <= queue_bank[fill_front];
+      fill_stage_data <= fill_read_data;
+    end
+  end
+
+  // bank requests for the next cycle
+  always_comb begin
+    bank_ce = '0;
+    bank_we = '0;
+    for (int b = 0; b < BANKS; b++)
+      bank_addr[b] = '0;
+
+    for (int l = 0; l < LANES; l++) begin
+      logic [ENTRY_BITS-1:0] entry;
+      logic [2:0]            bank;
+
+      entry = record_entry[6][l];
+      bank = channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[6][l]);
+      if (record_valid[6][l] && !record_forward[6][l]) begin
+        bank_ce[bank] = 1'b1;
+        bank_addr[bank] = bank_addr[bank] | entry_addr[entry];
+      end
+
+      entry = record_entry[13][l];
+      bank = channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[13][l]);
+      if (record_valid[13][l] && record_word_last[13][l]) begin
+        bank_ce[bank] = 1'b1;
+        bank_we[bank] = 1'b1;
+        bank_addr[bank] = bank_addr[bank] | entry_addr[entry];
+      end
+    end
+
+    if (fill_stage_valid)
+      for (int b = 0; b < BANKS; b++)
+        if (3'(b) == fill_stage_bank || 3'(b) == (fill_stage_bank | 3'd1)) begin
+          bank_ce[b] = 1'b1;
+          bank_we[b] = 1'b1;
+          bank_addr[b] = bank_addr[b] | fill_stage_addr;
+        end
+  end
+
+  // destination select for the next cycle
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [ENTRY_BITS-1:0] entry;
+      entry = record_entry[7][l];
+      dst_bank[l] <= BANKS'(1) << channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[7][l]);
+      dst_field[l] <= entry_fp16[entry] ? record_channel[7][l] : {1'b0, record_channel[7][l][0]};
+      dst_fp16[l] <= entry_fp16[entry];
+      dst_forward[l] <= record_forward[7][l];
+      dst_source[l] <= LANES'(1) << record_source[7][l];
+      dst_hold[l] <= record_hold[7][l];
+    end
+  end
+
+  // write select for the next cycle
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++)
+      for (int q = 0; q < 4; q++)
+        for (int l = 0; l < LANES; l++) begin
+          logic [ENTRY_BITS-1:0] entry;
+          entry = record_entry[13][l];
+          write_result[b][q][l] <= record_valid[13][l] && record_word_last[13][l]
+                                   && channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[13][l]) == 3'(b)
+                                   && channel_quarters(entry_fp16[entry], record_channel[13][l])[q];
+          entry = record_entry[15][l];
+          write_hold[b][q][l] <= SPLIT_WORDS && record_valid[15][l] && !record_word_last[15][l]
+                                 && channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[15][l]) == 3'(b)
+                                 && channel_quarters(entry_fp16[entry], record_channel[15][l])[q];
+        end
+    for (int b = 0; b < BANKS; b++)
+      write_fp16[b] <= 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (record_valid[13][l] && entry_fp16[record_entry[13][l]])
+        write_fp16[channel_bank(1'b1, entry_bank[record_entry[13][l]], record_channel[13][l])] <= 1'b1;
+    for (int b = 0; b < BANKS; b++)
+      write_fill[b] <= fill_stage_valid && (3'(b) == fill_stage_bank || 3'(b) == (fill_stage_bank | 3'd1));
+    write_fill_data <= fill_stage_data;
+  end
+
+  // status
+  logic records_empty;
+
+  always_comb begin
+    records_empty = 1'b1;
+    for (int k = 1; k <= RECORD_DEPTH; k++)
+      records_empty = records_empty && record_valid[k] == '0;
+  end
+
+  assign idle = queue_used == 3'd0 && entry_busy == '0 && records_empty && !fill_stage_valid;
+
+  always_comb begin
+    entries_busy = '0;
+    for (int e = 0; e < FLIGHT_ENTRIES; e++)
+      entries_busy = entries_busy + (ENTRY_BITS + 1)'(entry_busy[e]);
+  end
+
+  // dependent-blend bound
+  always_ff @(posedge clk) begin
+    if (rst_n && issue_phase)
+      for (int l = 0; l < LANES; l++)
+        if (lane_take[l]) begin
+          assert (!job_late_hit[l])
+            else $error("dependent pass 2 issued later than 6 cycles after its producer");
+          if (queue_remaining[lane_second[l] ? front1 : front0] != 4'b1111)
+            assert (entry_age[job_entry[l]] == 5'd2)
+              else $error("pixel issued over more than two issue cycles");
+        end
+  end
+
+endmodule
