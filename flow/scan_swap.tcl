@@ -1,8 +1,9 @@
 # scan flop swap
 # scan_replace does not work on this kit, so every plain rising-edge flop is rebuilt as the scan flop of the
 # same drive and threshold voltage. SDFHx* has the same QN output as DFFHQNx*, so no inverter moves. The reset
-# synchronizer flops (DFFASRHQN) stay plain and off the chains. Until the chains are stitched after global
-# placement, each scan input is tied to its own flop's output.
+# synchronizers (their DFFASRHQN flops and the plain staging flops behind them) stay plain and off the chains,
+# because test_mode bypasses them. Until the chains are stitched after global placement, each scan input is tied
+# to its own flop's output.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -28,6 +29,10 @@ foreach inst [$block getInsts] {
   }
 
   set name [$inst getName]
+  if {[regexp {^(core|cfg)_reset[./]} $name]} {
+    incr kept
+    continue
+  }
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]

@@ -18,6 +18,62 @@ module rop_factor import rop_pkg::*; (
   localparam logic [31:0] INF32 = 32'h7f80_0000;
   localparam logic [31:0] INF16 = 32'h0000_7c00;
 
+  // prefix increment, kept to log depth
+  function automatic logic [30:0] increment(input logic [30:0] value, input logic carry_in);
+    logic [30:0] ones;
+    logic [30:0] carry;
+    ones = value;
+    for (int distance = 1; distance < 31; distance = distance * 2) begin
+      for (int i = 30; i >= distance; i--) begin
+        ones[i] = ones[i] & ones[i - distance];
+      end
+    end
+    carry[0] = carry_in;
+    for (int i = 1; i < 31; i++) begin
+      carry[i] = carry_in && ones[i - 1];
+    end
+    return value ^ carry;
+  endfunction
+
+  // prefix adder, with the carry in entering last
+  function automatic logic [27:0] add(input logic [27:0] a, input logic [27:0] b, input logic carry_in);
+    logic [27:0] generate_bits;
+    logic [27:0] propagate_bits;
+    logic [27:0] carry;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < 28; distance = distance * 2) begin
+      for (int i = 27; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] || (propagate_bits[i] && generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] && propagate_bits[i - distance];
+      end
+    end
+    carry[0] = carry_in;
+    for (int i = 1; i < 28; i++) begin
+      carry[i] = generate_bits[i - 1] || (propagate_bits[i - 1] && carry_in);
+    end
+    return a ^ b ^ carry;
+  endfunction
+
+  // 25 minus the position of the leading one
+  function automatic logic [4:0] close_count(input logic [23:0] value);
+    logic [23:0] above;
+    logic [4:0] count;
+    above = {1'b0, value[23:1]};
+    for (int distance = 1; distance < 24; distance = distance * 2) begin
+      for (int i = 0; i < 24 - distance; i++) begin
+        above[i] = above[i] || above[i + distance];
+      end
+    end
+    count = '0;
+    for (int i = 0; i < 24; i++) begin
+      if (value[i] && !above[i]) begin
+        count = count | 5'(25 - i);
+      end
+    end
+    return count;
+  endfunction
+
   // fp32 value rounded to the target format
   function automatic logic [31:0] to_target(input logic fp16, input logic [31:0] x);
     logic sign;
@@ -28,7 +84,7 @@ module rop_factor import rop_pkg::*; (
     logic [3:0] shift;
     logic round_bit;
     logic sticky;
-    logic [14:0] packed_value;
+    logic [30:0] packed_value;
     sign = x[31];
     exponent = x[30:23];
     fraction = x[22:0];
@@ -54,55 +110,8 @@ module rop_factor import rop_pkg::*; (
     shifted = {1'b1, fraction, 12'd0} >> shift;
     round_bit = shifted[24];
     sticky = shifted[23:0] != '0;
-    packed_value = {exponent_field, shifted[34:25]} + 15'(round_bit && (sticky || shifted[25]));
-    return {16'd0, sign, packed_value};
-  endfunction
-
-  // magnitude of 1 - a from the aligned sum, where the value is sum * 2^(exponent - 26)
-  // and an inexact sum has its lowest bit set
-  function automatic logic [30:0] round_sum(input logic fp16, input logic [27:0] sum, input logic [6:0] exponent);
-    logic [4:0] lead;
-    logic signed [9:0] result_exponent;
-    logic [4:0] left_shift;
-    logic [27:0] normalized;
-    logic [7:0] exponent_field;
-    logic round_bit;
-    logic sticky;
-    logic [30:0] packed_value;
-    lead = '0;
-    for (int i = 0; i < 28; i++) begin
-      if (sum[i]) begin
-        lead = 5'(i);
-      end
-    end
-    result_exponent = 10'(exponent) - 10'sd26 + 10'(lead);
-    if (sum == '0) begin
-      return '0;
-    end
-    if (fp16) begin
-      if (result_exponent > 10'sd15) begin
-        return {16'd0, INF16[14:0]};
-      end
-      if (result_exponent < -10'sd14) begin
-        left_shift = 5'(exponent) + 5'd15;
-        exponent_field = 8'd0;
-      end else begin
-        left_shift = 5'd27 - lead;
-        exponent_field = 8'(result_exponent + 10'sd15);
-      end
-      normalized = sum << left_shift;
-      round_bit = normalized[16];
-      sticky = normalized[15:0] != '0;
-      packed_value = {16'd0, exponent_field[4:0], normalized[26:17]} + 31'(round_bit && (sticky || normalized[17]));
-    end else begin
-      left_shift = 5'd27 - lead;
-      exponent_field = 8'(result_exponent + 10'sd127);
-      normalized = sum << left_shift;
-      round_bit = normalized[3];
-      sticky = normalized[2:0] != '0;
-      packed_value = {exponent_field, normalized[26:4]} + 31'(round_bit && (sticky || normalized[4]));
-    end
-    return packed_value;
+    packed_value = increment({16'd0, exponent_field, shifted[34:25]}, round_bit && (sticky || shifted[25]));
+    return {16'd0, sign, packed_value[14:0]};
   endfunction
 
   function automatic logic [31:0] select_factor(input logic fp16, input logic [2:0] code,
@@ -122,53 +131,83 @@ module rop_factor import rop_pkg::*; (
     return op > OP_MAX ? OP_ADD : op;
   endfunction
 
-  // x1: align 1 and the source alpha
+  // x1 alignment of 1 and the source alpha
+  // the sum is R * 2^(EB - 26), with EB the larger exponent clipped at 0. only a
+  // positive alpha in [0.5, 2) can cancel more than one bit, and that sum is exact,
+  // so its leading zero count is taken from the alpha bits in parallel with the adder
   logic alpha_sign;
   logic [7:0] alpha_exponent;
   logic [22:0] alpha_fraction;
-  logic [7:0] alpha_exponent_min;
+  logic [23:0] alpha_significand;
   logic alpha_at_least_one;
+  logic [6:0] big_exponent;
   logic [23:0] big_significand;
   logic [23:0] small_significand;
-  logic [7:0] align_distance;
+  logic [4:0] align_distance;
+  logic align_beyond;
   logic [26:0] small_aligned;
   logic [26:0] small_lost;
+  logic sticky;
   logic [27:0] aligned_sum;
-  logic [6:0] sum_exponent;
+  logic close;
+  logic [22:0] fraction_low_zero;
+  logic [23:0] below_one;
+  logic [4:0] close_zeros;
 
   assign alpha_sign = in_src[127];
   assign alpha_exponent = in_src[126:119];
   assign alpha_fraction = in_src[118:96];
-  assign alpha_exponent_min = alpha_exponent == 8'd0 ? 8'd1 : alpha_exponent;
-  assign alpha_at_least_one = alpha_exponent_min >= 8'd127;
+  assign alpha_significand = {alpha_exponent != 8'd0, alpha_fraction};
+  assign alpha_at_least_one = alpha_exponent[7] || alpha_exponent == 8'd127;
 
+  // the distances need no subtractor, because 127 - e is ~e for e below 128 and
+  // e - 127 is e + 1 with the top bit dropped
   always_comb begin
+    logic [7:0] exponent_plus_one;
+    exponent_plus_one = 8'(increment(31'(alpha_exponent), 1'b1));
     if (alpha_at_least_one) begin
-      big_significand = {alpha_exponent != 8'd0, alpha_fraction};
+      big_exponent = exponent_plus_one[6:0];
+      big_significand = alpha_significand;
       small_significand = 24'h80_0000;
-      align_distance = alpha_exponent_min - 8'd127;
-      sum_exponent = 7'(alpha_exponent_min - 8'd127);
+      align_distance = exponent_plus_one[4:0];
+      align_beyond = alpha_exponent > 8'd153;
     end else begin
+      big_exponent = 7'd0;
       big_significand = 24'h80_0000;
-      small_significand = {alpha_exponent != 8'd0, alpha_fraction};
-      align_distance = 8'd127 - alpha_exponent_min;
-      sum_exponent = 7'd0;
+      small_significand = alpha_significand;
+      align_distance = ~alpha_exponent[4:0];
+      align_beyond = alpha_exponent < 8'd101;
     end
   end
 
-  // Bits shifted out of the smaller operand are ORed into the lowest bit, so that
-  // the sum is odd exactly when it is inexact and rounds once at either precision.
+  // bits shifted out of the smaller operand are kept as a sticky bit in the lowest
+  // position, so that the sum is odd exactly when it is inexact and rounds once at
+  // either precision. in a subtraction the sticky bit becomes a late borrow
+  assign small_aligned = align_beyond ? 27'd0 : {small_significand, 3'd0} >> align_distance;
+  assign small_lost = {small_significand, 3'd0} << (5'd27 - align_distance);
+  assign sticky = align_beyond ? small_significand != '0 : (align_distance != '0 && small_lost != '0);
+
   always_comb begin
-    small_aligned = {small_significand, 3'd0} >> align_distance[4:0];
-    small_lost = {small_significand, 3'd0} << (5'd27 - align_distance[4:0]);
-    small_aligned[0] = small_aligned[0] || small_lost != '0;
-    if (align_distance > 8'd26) begin
-      small_aligned = {26'd0, small_significand != '0};
+    if (alpha_sign) begin
+      aligned_sum = add({1'b0, big_significand, 3'd0}, {1'b0, small_aligned}, 1'b0);
+      aligned_sum[0] = aligned_sum[0] || sticky;
+    end else begin
+      aligned_sum = add({1'b0, big_significand, 3'd0}, ~{1'b0, small_aligned}, !(sticky && !small_aligned[0]));
     end
   end
 
-  assign aligned_sum = alpha_sign ? {1'b0, big_significand, 3'd0} + {1'b0, small_aligned}
-                                  : {1'b0, big_significand, 3'd0} - {1'b0, small_aligned};
+  always_comb begin
+    fraction_low_zero = {~alpha_fraction[21:0], 1'b1};
+    for (int distance = 1; distance < 23; distance = distance * 2) begin
+      for (int i = 22; i >= distance; i--) begin
+        fraction_low_zero[i] = fraction_low_zero[i] && fraction_low_zero[i - distance];
+      end
+    end
+    below_one = alpha_fraction == '0 ? 24'h80_0000 : {1'b0, ~(alpha_fraction ^ fraction_low_zero)};
+  end
+
+  assign close = !alpha_sign && (alpha_exponent == 8'd126 || alpha_exponent == 8'd127);
+  assign close_zeros = close_count(alpha_exponent[0] ? {alpha_fraction, 1'b0} : below_one);
 
   // x1 to x2 registers
   logic mid_valid;
@@ -183,8 +222,13 @@ module rop_factor import rop_pkg::*; (
   logic [2:0] mid_alpha_op;
   logic mid_clamp;
   logic [27:0] mid_sum;
-  logic [6:0] mid_sum_exponent;
+  logic mid_close;
+  logic [4:0] mid_close_zeros;
+  logic [7:0] mid_exponent16;
+  logic [7:0] mid_exponent32;
+  logic [4:0] mid_subnormal_limit;
   logic mid_sum_negative;
+  logic mid_alpha_one;
   logic mid_alpha_nan;
   logic mid_alpha_inf;
 
@@ -201,20 +245,51 @@ module rop_factor import rop_pkg::*; (
     mid_alpha_op <= normalize_op(in_ctrl[22:20]);
     mid_clamp <= in_ctrl[24];
     mid_sum <= aligned_sum;
-    mid_sum_exponent <= sum_exponent;
+    mid_close <= close;
+    mid_close_zeros <= close_zeros;
+    mid_exponent16 <= 8'(big_exponent) + 8'd16;
+    mid_exponent32 <= 8'(big_exponent) + 8'd128;
+    mid_subnormal_limit <= big_exponent > 7'd16 ? 5'd31 : 5'(big_exponent + 7'd15);
     mid_sum_negative <= !alpha_sign && alpha_at_least_one;
+    mid_alpha_one <= in_src[127:96] == ONE32;
     mid_alpha_nan <= alpha_exponent == 8'hff && alpha_fraction != '0;
     mid_alpha_inf <= alpha_exponent == 8'hff && alpha_fraction == '0;
   end
 
-  // x2: round 1 - a and convert the other operands
-  logic [30:0] one_minus_magnitude;
+  // x2 rounding of 1 - a
+  logic [4:0] sum_zeros;
+  logic subnormal;
+  logic [4:0] normalize_shift;
+  logic [27:0] normalized;
+  logic signed [8:0] exponent16;
+  logic [7:0] exponent32;
+  logic round16;
+  logic round32;
+  logic [30:0] rounded16;
+  logic [30:0] rounded32;
   logic [31:0] one_minus;
-  logic [31:0] src_alpha;
-  logic [31:0] src_target [4];
-  logic [31:0] const_target [4];
 
-  assign one_minus_magnitude = round_sum(mid_fp16, mid_sum, mid_sum_exponent);
+  always_comb begin
+    if (mid_close) begin
+      sum_zeros = mid_close_zeros;
+    end else if (mid_sum[27]) begin
+      sum_zeros = 5'd0;
+    end else if (mid_sum[26]) begin
+      sum_zeros = 5'd1;
+    end else begin
+      sum_zeros = 5'd2;
+    end
+  end
+
+  assign subnormal = mid_fp16 && sum_zeros > mid_subnormal_limit;
+  assign normalize_shift = subnormal ? mid_subnormal_limit : sum_zeros;
+  assign normalized = mid_sum << normalize_shift;
+  assign exponent16 = 9'(mid_exponent16) - 9'(sum_zeros);
+  assign exponent32 = mid_exponent32 - 8'(sum_zeros);
+  assign round16 = normalized[16] && (normalized[15:0] != '0 || normalized[17]);
+  assign round32 = normalized[3] && (normalized[2:0] != '0 || normalized[4]);
+  assign rounded16 = increment({16'd0, subnormal ? 5'd0 : exponent16[4:0], normalized[26:17]}, round16);
+  assign rounded32 = increment({exponent32, normalized[26:4]}, round32);
 
   always_comb begin
     if (mid_alpha_nan) begin
@@ -223,12 +298,21 @@ module rop_factor import rop_pkg::*; (
       one_minus = {16'd0, !mid_src[127], INF16[14:0]};
     end else if (mid_alpha_inf) begin
       one_minus = {!mid_src[127], INF32[30:0]};
+    end else if (mid_alpha_one) begin
+      one_minus = '0;
+    end else if (mid_fp16 && exponent16 >= 9'sd31) begin
+      one_minus = {16'd0, mid_sum_negative, INF16[14:0]};
     end else if (mid_fp16) begin
-      one_minus = {16'd0, mid_sum_negative && mid_sum != '0, one_minus_magnitude[14:0]};
+      one_minus = {16'd0, mid_sum_negative, rounded16[14:0]};
     end else begin
-      one_minus = {mid_sum_negative && mid_sum != '0, one_minus_magnitude};
+      one_minus = {mid_sum_negative, rounded32};
     end
   end
+
+  // x2 conversion of the other operands
+  logic [31:0] src_alpha;
+  logic [31:0] src_target [4];
+  logic [31:0] const_target [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -243,7 +327,6 @@ module rop_factor import rop_pkg::*; (
   logic [127:0] fs_next;
   logic [127:0] fd_next;
   logic [11:0] op_next;
-
   logic [2:0] src_code [4];
   logic [2:0] dst_code [4];
   logic [2:0] channel_op [4];

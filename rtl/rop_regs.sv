@@ -116,8 +116,8 @@ module rop_regs import rop_pkg::*; (
     end
   end
 
-  // A new request waits for the previous acknowledge to fall, so that an
-  // acknowledge still high from the core is never taken for the new command.
+  // a new request waits for the previous acknowledge to fall, so that an
+  // acknowledge still high from the core is not taken for the new command
   assign write_start = aw_held && w_held && !write_busy;
   assign command_launch = write_start && write_is_command && !cmd_ack;
   assign command_done = cmd_req && cmd_ack;

@@ -13,8 +13,8 @@ module rop_reset_sync (
   logic s3;
 
   // async stages
-  // The cell has only QN, so the first flop holds an active-high reset and the
-  // second flop is cleared through SETN to restore the active-low polarity.
+  // the cell has only QN, so the first flop holds an active-high reset and the
+  // second is cleared through SETN to restore the active-low polarity
   DFFASRHQNx1_ASAP7_75t_L async_first (
     .CLK(clk),
     .D(1'b1),
