@@ -571,14 +571,17 @@ module rop_issue
       for (int q = 0; q < 4; q++)
         for (int l = 0; l < LANES; l++) begin
           logic [ENTRY_BITS-1:0] entry;
+          logic [3:0]            quarters;
           entry = record_entry[13][l];
+          quarters = channel_quarters(entry_fp16[entry], record_channel[13][l]);
           write_result[b][q][l] <= record_valid[13][l] && record_word_last[13][l]
                                    && channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[13][l]) == 3'(b)
-                                   && channel_quarters(entry_fp16[entry], record_channel[13][l])[q];
+                                   && quarters[q];
           entry = record_entry[15][l];
+          quarters = channel_quarters(entry_fp16[entry], record_channel[15][l]);
           write_hold[b][q][l] <= SPLIT_WORDS && record_valid[15][l] && !record_word_last[15][l]
                                  && channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[15][l]) == 3'(b)
-                                 && channel_quarters(entry_fp16[entry], record_channel[15][l])[q];
+                                 && quarters[q];
         end
     for (int b = 0; b < BANKS; b++)
       write_fp16[b] <= 1'b0;
