@@ -50,8 +50,9 @@ module rop_issue
   output logic                              idle
 );
 
-  localparam int RECORD_DEPTH = 16;
   localparam bit SPLIT_WORDS = (LANES != 4);
+  localparam int RECORD_DEPTH = SPLIT_WORDS ? 15 : 14;
+  localparam int PIXELS = SPLIT_WORDS ? 2 : 1;
 
   // issue queue
   logic [ISSUE_DEPTH-1:0]                queue_fill;
@@ -86,14 +87,19 @@ module rop_issue
   logic [ENTRY_BITS-1:0]                 assign_pointer;
 
   // job records, stage k is k cycles after issue
+  // A record holds up to two pixels (one with four lanes, where a pixel fills every lane) and one job a lane.
   logic [LANES-1:0]                      record_valid [1:RECORD_DEPTH];
-  logic [ENTRY_BITS-1:0]                 record_entry [1:RECORD_DEPTH][LANES];
+  logic [LANES-1:0]                      record_second [1:RECORD_DEPTH];
   logic [1:0]                            record_channel [1:RECORD_DEPTH][LANES];
   logic [LANES-1:0]                      record_word_last [1:RECORD_DEPTH];
   logic [LANES-1:0]                      record_pixel_last [1:RECORD_DEPTH];
   logic [LANES-1:0]                      record_forward [1:7];
   logic [LANES-1:0]                      record_hold [1:7];
   logic [LANE_BITS-1:0]                  record_source [1:7][LANES];
+  logic [ENTRY_BITS-1:0]                 record_entry [1:RECORD_DEPTH][PIXELS];
+  logic [7:0]                            record_addr [1:RECORD_DEPTH][PIXELS];
+  logic [2:0]                            record_bank [1:RECORD_DEPTH][PIXELS];
+  logic [PIXELS-1:0]                     record_fp16 [1:RECORD_DEPTH];
 
   logic                                  issue_phase;
   logic                                  fill_stage_valid;
@@ -103,6 +109,13 @@ module rop_issue
 
   function automatic logic [2:0] channel_bank(input logic fp16, input logic [2:0] bank, input logic [1:0] channel);
     channel_bank = fp16 ? bank : {bank[2:1], channel[1]};
+  endfunction
+
+  function automatic logic [2:0] job_bank(input logic [PIXELS-1:0] fp16, input logic [2:0] bank [PIXELS],
+                                          input logic second, input logic [1:0] channel);
+    logic which;
+    which = PIXELS == 2 && second;
+    job_bank = channel_bank(fp16[which], bank[which], channel);
   endfunction
 
   function automatic logic [3:0] channel_quarters(input logic fp16, input logic [1:0] channel);
@@ -160,7 +173,7 @@ module rop_issue
     banks_written_soon = '0;
     for (int l = 0; l < LANES; l++)
       if (record_valid[12][l] && record_word_last[12][l])
-        banks_written_soon[channel_bank(entry_fp16[record_entry[12][l]], entry_bank[record_entry[12][l]], record_channel[12][l])] = 1'b1;
+        banks_written_soon[job_bank(record_fp16[12], record_bank[12], record_second[12][l], record_channel[12][l])] = 1'b1;
   end
 
   // hazard test of one pixel
@@ -268,25 +281,54 @@ module rop_issue
   assign fill_read_index = queue_fill_index[fill_front];
   assign fill_taken = fill_issue;
 
+  // pixels of this issue cycle
+  logic [1:0] slot_a;
+  logic [1:0] slot_b;
+  logic [3:0] take_a;
+  logic [3:0] take_b;
+  logic [3:0] count_a;
+  logic [1:0] start_a;
+  logic       issue_a;
+  logic       issue_b;
+
+  always_comb begin
+    slot_b = front1;
+    take_b = take1;
+    if (queue_fill[front0]) begin
+      slot_a = front1;
+      take_a = take1;
+      count_a = count1;
+      issue_a = issue1 && !queue_fill[front1];
+      issue_b = 1'b0;
+    end else begin
+      slot_a = front0;
+      take_a = take0;
+      count_a = count0;
+      issue_a = issue0;
+      issue_b = issue1 && !queue_fill[front1];
+    end
+    start_a = first_remaining(queue_remaining[slot_a]);
+  end
+
   // lane assignment
   logic [LANES-1:0]       lane_take;
   logic [LANES-1:0]       lane_second;
   logic [1:0]             lane_channel [LANES];
 
   always_comb begin
-    logic [1:0] start0;
-    start0 = first_remaining(queue_remaining[front0]);
     for (int l = 0; l < LANES; l++) begin
       lane_take[l] = 1'b0;
       lane_second[l] = 1'b0;
-      lane_channel[l] = '0;
-      if (!queue_fill[front0] && 4'(l) < count0) begin
+      lane_channel[l] = 2'(l);
+      if (!SPLIT_WORDS) begin
+        lane_take[l] = issue_a;
+      end else if (issue_a && 4'(l) < count_a) begin
         lane_take[l] = 1'b1;
-        lane_channel[l] = start0 + 2'(l);
-      end else if (!queue_fill[front1] && 4'(l) < count0 + count1) begin
+        lane_channel[l] = start_a + 2'(l);
+      end else if (issue_b && 4'(l) < count_a + count1) begin
         lane_take[l] = 1'b1;
         lane_second[l] = 1'b1;
-        lane_channel[l] = 2'(4'(l) - count0);
+        lane_channel[l] = 2'(4'(l) - count_a);
       end
     end
   end
@@ -297,7 +339,6 @@ module rop_issue
   logic [LANES-1:0]                 job_forward;
   logic [LANES-1:0]                 job_hold;
   logic [LANE_BITS-1:0]             job_source [LANES];
-  logic [ENTRY_BITS-1:0]            job_entry [LANES];
   logic [LANES-1:0]                 job_late_hit;
 
   always_comb begin
@@ -308,25 +349,26 @@ module rop_issue
       logic                  hit_valid;
       logic [ENTRY_BITS-1:0] hit;
       logic                  live;
+      logic                  late;
       logic [4:0]            gap;
       logic                  word_late;
 
-      slot = lane_second[l] ? front1 : front0;
+      slot = lane_second[l] ? slot_b : slot_a;
       channel = lane_channel[l];
-      left = queue_remaining[slot] & ~(lane_second[l] ? take1 : take0);
-      job_entry[l] = queue_entry[slot];
-      job_pixel_last[l] = left == 4'b0000;
-      job_word_last[l] = queue_fp16[slot] ? left == 4'b0000
-                                          : (channel[1] ? left[3:2] == 2'b00 : left[1:0] == 2'b00);
+      left = queue_remaining[slot] & ~(lane_second[l] ? take_b : take_a);
+      job_pixel_last[l] = !SPLIT_WORDS || left == 4'b0000;
+      job_word_last[l] = !SPLIT_WORDS || (queue_fp16[slot] ? left == 4'b0000
+                                          : (channel[1] ? left[3:2] == 2'b00 : left[1:0] == 2'b00));
       hit_valid = queue_hit_valid[slot];
       hit = queue_hit[slot];
       live = hit_valid && entry_busy[hit] && entry_issued[hit];
-      gap = entry_age[hit] - (entry_late[hit][channel] ? 5'd2 : 5'd0);
-      word_late = entry_fp16[hit] ? |entry_late[hit]
-                                  : (channel[1] ? |entry_late[hit][3:2] : |entry_late[hit][1:0]);
-      job_forward[l] = live && (gap == 5'd6 || (SPLIT_WORDS && gap == 5'd8 && !entry_late[hit][channel] && word_late));
-      job_hold[l] = SPLIT_WORDS && live && gap == 5'd8;
-      job_source[l] = entry_lane[hit][channel];
+      late = SPLIT_WORDS && entry_late[hit][channel];
+      gap = entry_age[hit] - (late ? 5'd2 : 5'd0);
+      word_late = SPLIT_WORDS && (entry_fp16[hit] ? |entry_late[hit]
+                                                  : (channel[1] ? |entry_late[hit][3:2] : |entry_late[hit][1:0]));
+      job_forward[l] = live && (gap == 5'd6 || (gap == 5'd8 && !late && word_late));
+      job_hold[l] = live && gap == 5'd8;
+      job_source[l] = SPLIT_WORDS ? entry_lane[hit][channel] : LANE_BITS'(l);
       job_late_hit[l] = live && gap != 5'd6 && queue_waited[slot][channel];
     end
   end
@@ -386,7 +428,7 @@ module rop_issue
     retire = '0;
     for (int l = 0; l < LANES; l++)
       if (record_valid[14][l] && record_pixel_last[14][l])
-        retire[record_entry[14][l]] = 1'b1;
+        retire[record_entry[14][PIXELS == 2 && record_second[14][l]]] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -411,10 +453,10 @@ module rop_issue
         entry_visible[assign_pointer] <= 1'b1;
         assign_pointer <= assign_pointer == ENTRY_BITS'(FLIGHT_ENTRIES - 1) ? '0 : assign_pointer + 1'b1;
       end
-      if (issue0 && !queue_fill[front0])
-        entry_issued[queue_entry[front0]] <= 1'b1;
-      if (issue1 && !queue_fill[front1])
-        entry_issued[queue_entry[front1]] <= 1'b1;
+      if (issue_a)
+        entry_issued[queue_entry[slot_a]] <= 1'b1;
+      if (issue_b)
+        entry_issued[queue_entry[slot_b]] <= 1'b1;
     end
   end
 
@@ -427,17 +469,18 @@ module rop_issue
       entry_bank[assign_pointer] <= item_bank;
       entry_fp16[assign_pointer] <= item_fp16;
     end
-    if (issue0 && !queue_fill[front0] && queue_remaining[front0] == 4'b1111) begin
-      entry_age[queue_entry[front0]] <= 5'd1;
-      entry_late[queue_entry[front0]] <= ~take0;
+    if (issue_a && queue_remaining[slot_a] == 4'b1111) begin
+      entry_age[queue_entry[slot_a]] <= 5'd1;
+      entry_late[queue_entry[slot_a]] <= ~take_a;
     end
-    if (issue1 && !queue_fill[front1] && queue_remaining[front1] == 4'b1111) begin
-      entry_age[queue_entry[front1]] <= 5'd1;
-      entry_late[queue_entry[front1]] <= ~take1;
+    if (issue_b && queue_remaining[slot_b] == 4'b1111) begin
+      entry_age[queue_entry[slot_b]] <= 5'd1;
+      entry_late[queue_entry[slot_b]] <= ~take_b;
     end
-    for (int l = 0; l < LANES; l++)
-      if (issue_phase && lane_take[l])
-        entry_lane[job_entry[l]][lane_channel[l]] <= LANE_BITS'(l);
+    if (SPLIT_WORDS)
+      for (int l = 0; l < LANES; l++)
+        if (issue_phase && lane_take[l])
+          entry_lane[queue_entry[lane_second[l] ? slot_b : slot_a]][lane_channel[l]] <= LANE_BITS'(l);
   end
 
   // issue register and job records
@@ -456,28 +499,39 @@ module rop_issue
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      record_entry[1][l] <= job_entry[l];
-      record_channel[1][l] <= lane_channel[l];
-      record_source[1][l] <= job_source[l];
-      for (int k = 2; k <= RECORD_DEPTH; k++) begin
-        record_entry[k][l] <= record_entry[k-1][l];
-        record_channel[k][l] <= record_channel[k-1][l];
-      end
-      for (int k = 2; k <= 7; k++)
-        record_source[k][l] <= record_source[k-1][l];
+    record_entry[1][0] <= queue_entry[slot_a];
+    record_addr[1][0] <= queue_addr[slot_a];
+    record_bank[1][0] <= queue_bank[slot_a];
+    record_fp16[1][0] <= queue_fp16[slot_a];
+    if (PIXELS == 2) begin
+      record_entry[1][PIXELS-1] <= queue_entry[slot_b];
+      record_addr[1][PIXELS-1] <= queue_addr[slot_b];
+      record_bank[1][PIXELS-1] <= queue_bank[slot_b];
+      record_fp16[1][PIXELS-1] <= queue_fp16[slot_b];
     end
+    record_second[1] <= lane_second;
     record_word_last[1] <= job_word_last;
     record_pixel_last[1] <= job_pixel_last;
     record_forward[1] <= job_forward;
     record_hold[1] <= job_hold;
+    for (int l = 0; l < LANES; l++) begin
+      record_channel[1][l] <= lane_channel[l];
+      record_source[1][l] <= job_source[l];
+    end
     for (int k = 2; k <= RECORD_DEPTH; k++) begin
+      record_entry[k] <= record_entry[k-1];
+      record_addr[k] <= record_addr[k-1];
+      record_bank[k] <= record_bank[k-1];
+      record_fp16[k] <= record_fp16[k-1];
+      record_second[k] <= record_second[k-1];
       record_word_last[k] <= record_word_last[k-1];
       record_pixel_last[k] <= record_pixel_last[k-1];
+      record_channel[k] <= record_channel[k-1];
     end
     for (int k = 2; k <= 7; k++) begin
       record_forward[k] <= record_forward[k-1];
       record_hold[k] <= record_hold[k-1];
+      record_source[k] <= record_source[k-1];
     end
   end
 
@@ -486,7 +540,7 @@ module rop_issue
     for (int l = 0; l < LANES; l++) begin
       logic [1:0] slot;
       logic [1:0] channel;
-      slot = lane_second[l] ? front1 : front0;
+      slot = lane_second[l] ? slot_b : slot_a;
       channel = lane_channel[l];
       p1_fp16[l] <= queue_fp16[slot];
       p1_op[l] <= queue_op[slot][3*channel +: 3];
@@ -523,22 +577,22 @@ module rop_issue
       bank_addr[b] = '0;
 
     for (int l = 0; l < LANES; l++) begin
-      logic [ENTRY_BITS-1:0] entry;
-      logic [2:0]            bank;
+      logic       which;
+      logic [2:0] bank;
 
-      entry = record_entry[6][l];
-      bank = channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[6][l]);
+      which = PIXELS == 2 && record_second[6][l];
+      bank = job_bank(record_fp16[6], record_bank[6], record_second[6][l], record_channel[6][l]);
       if (record_valid[6][l] && !record_forward[6][l]) begin
         bank_ce[bank] = 1'b1;
-        bank_addr[bank] = bank_addr[bank] | entry_addr[entry];
+        bank_addr[bank] = bank_addr[bank] | record_addr[6][which];
       end
 
-      entry = record_entry[13][l];
-      bank = channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[13][l]);
+      which = PIXELS == 2 && record_second[13][l];
+      bank = job_bank(record_fp16[13], record_bank[13], record_second[13][l], record_channel[13][l]);
       if (record_valid[13][l] && record_word_last[13][l]) begin
         bank_ce[bank] = 1'b1;
         bank_we[bank] = 1'b1;
-        bank_addr[bank] = bank_addr[bank] | entry_addr[entry];
+        bank_addr[bank] = bank_addr[bank] | record_addr[13][which];
       end
     end
 
@@ -554,11 +608,11 @@ module rop_issue
   // destination select for the next cycle
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic [ENTRY_BITS-1:0] entry;
-      entry = record_entry[7][l];
-      dst_bank[l] <= BANKS'(1) << channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[7][l]);
-      dst_field[l] <= entry_fp16[entry] ? record_channel[7][l] : {1'b0, record_channel[7][l][0]};
-      dst_fp16[l] <= entry_fp16[entry];
+      logic which;
+      which = PIXELS == 2 && record_second[7][l];
+      dst_bank[l] <= BANKS'(1) << job_bank(record_fp16[7], record_bank[7], record_second[7][l], record_channel[7][l]);
+      dst_field[l] <= record_fp16[7][which] ? record_channel[7][l] : {1'b0, record_channel[7][l][0]};
+      dst_fp16[l] <= record_fp16[7][which];
       dst_forward[l] <= record_forward[7][l];
       dst_source[l] <= LANES'(1) << record_source[7][l];
       dst_hold[l] <= record_hold[7][l];
@@ -570,24 +624,29 @@ module rop_issue
     for (int b = 0; b < BANKS; b++)
       for (int q = 0; q < 4; q++)
         for (int l = 0; l < LANES; l++) begin
-          logic [ENTRY_BITS-1:0] entry;
-          logic [3:0]            quarters;
-          entry = record_entry[13][l];
-          quarters = channel_quarters(entry_fp16[entry], record_channel[13][l]);
+          logic       which;
+          logic [3:0] quarters;
+          which = PIXELS == 2 && record_second[13][l];
+          quarters = channel_quarters(record_fp16[13][which], record_channel[13][l]);
           write_result[b][q][l] <= record_valid[13][l] && record_word_last[13][l]
-                                   && channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[13][l]) == 3'(b)
+                                   && job_bank(record_fp16[13], record_bank[13], record_second[13][l], record_channel[13][l]) == 3'(b)
                                    && quarters[q];
-          entry = record_entry[15][l];
-          quarters = channel_quarters(entry_fp16[entry], record_channel[15][l]);
-          write_hold[b][q][l] <= SPLIT_WORDS && record_valid[15][l] && !record_word_last[15][l]
-                                 && channel_bank(entry_fp16[entry], entry_bank[entry], record_channel[15][l]) == 3'(b)
-                                 && quarters[q];
+          if (SPLIT_WORDS) begin
+            which = PIXELS == 2 && record_second[RECORD_DEPTH][l];
+            quarters = channel_quarters(record_fp16[RECORD_DEPTH][which], record_channel[RECORD_DEPTH][l]);
+            write_hold[b][q][l] <= record_valid[RECORD_DEPTH][l] && !record_word_last[RECORD_DEPTH][l]
+                                   && job_bank(record_fp16[RECORD_DEPTH], record_bank[RECORD_DEPTH], record_second[RECORD_DEPTH][l],
+                                               record_channel[RECORD_DEPTH][l]) == 3'(b)
+                                   && quarters[q];
+          end else begin
+            write_hold[b][q][l] <= 1'b0;
+          end
         end
     for (int b = 0; b < BANKS; b++)
       write_fp16[b] <= 1'b0;
     for (int l = 0; l < LANES; l++)
-      if (record_valid[13][l] && entry_fp16[record_entry[13][l]])
-        write_fp16[channel_bank(1'b1, entry_bank[record_entry[13][l]], record_channel[13][l])] <= 1'b1;
+      if (record_valid[13][l] && record_fp16[13][PIXELS == 2 && record_second[13][l]])
+        write_fp16[job_bank(record_fp16[13], record_bank[13], record_second[13][l], record_channel[13][l])] <= 1'b1;
     for (int b = 0; b < BANKS; b++)
       write_fill[b] <= fill_stage_valid && (3'(b) == fill_stage_bank || 3'(b) == (fill_stage_bank | 3'd1));
     write_fill_data <= fill_stage_data;
@@ -617,8 +676,8 @@ module rop_issue
         if (lane_take[l]) begin
           assert (!job_late_hit[l])
             else $error("dependent pass 2 issued later than 6 cycles after its producer");
-          if (queue_remaining[lane_second[l] ? front1 : front0] != 4'b1111)
-            assert (entry_age[job_entry[l]] == 5'd2)
+          if (SPLIT_WORDS && queue_remaining[lane_second[l] ? slot_b : slot_a] != 4'b1111)
+            assert (entry_age[queue_entry[lane_second[l] ? slot_b : slot_a]] == 5'd2)
               else $error("pixel issued over more than two issue cycles");
         end
   end
