@@ -17,12 +17,14 @@ module rop_fma import rop_pkg::*; (
     logic        zero;
     logic        inf;
     logic        nan;
-    logic [11:0] exponent;
+    logic [7:0]  field;
     logic [23:0] mantissa;
   } operand_t;
 
   // Both formats share one datapath. A binary16 significand is placed in the
-  // top 11 of the 24 mantissa bits, so only the exponent bias differs.
+  // top 11 of the 24 mantissa bits, so only the exponent bias differs. field
+  // is the biased exponent with subnormals at 1, and the biases are folded
+  // into the constants of the exponent sums.
   function automatic operand_t unpack(input logic fp16, input logic [31:0] x);
     operand_t u;
     logic [7:0] field;
@@ -37,7 +39,7 @@ module rop_fma import rop_pkg::*; (
     u.zero = !normal && fraction == '0;
     u.inf = saturated && fraction == '0;
     u.nan = saturated && fraction != '0;
-    u.exponent = (normal ? {4'b0, field} : 12'd1) - (fp16 ? 12'd15 : 12'd127);
+    u.field = normal ? field : 8'd1;
     u.mantissa = {normal, fraction};
     return u;
   endfunction
@@ -59,6 +61,19 @@ module rop_fma import rop_pkg::*; (
     return fp16 ? {16'b0, sign, 5'h1f, 10'b0} : {sign, 8'hff, 23'b0};
   endfunction
 
+  // clamp to [0, 1] with nan to +0
+  function automatic logic [31:0] clamped(input logic fp16, input logic [31:0] x);
+    logic below_zero;
+    logic above_one;
+    below_zero = fp16 ? x[15] || x[14:0] > 15'h7c00 : x[31] || x[30:0] > 31'h7f80_0000;
+    above_one = fp16 ? x[14:0] >= 15'h3c00 : x[30:0] >= 31'h3f80_0000;
+    if (below_zero)
+      return 32'h0;
+    if (above_one)
+      return fp16 ? 32'h0000_3c00 : 32'h3f80_0000;
+    return x;
+  endfunction
+
   // F1: operand decode
   operand_t a;
   operand_t b;
@@ -74,33 +89,72 @@ module rop_fma import rop_pkg::*; (
   assign addend_sign = c.sign ^ in_neg_add;
   assign subtract = product_sign ^ addend_sign;
 
-  // F1: significand product
-  logic [47:0] product;
+  // F1: partial product array and carry-save tree
+  // An unsigned array is used so that no row is negative. The carry-save
+  // pair then adds to the product without a wrap above bit 47.
+  localparam int TREE_LEVELS = 7;
 
-  assign product = a.mantissa * b.mantissa;
+  function automatic int tree_rows(input int level);
+    int rows;
+    rows = 24;
+    for (int i = 0; i < level; i++)
+      rows = 2 * (rows / 3) + rows % 3;
+    return rows;
+  endfunction
+
+  logic [47:0] tree [TREE_LEVELS + 1][24];
+
+  always_comb begin
+    for (int i = 0; i < 24; i++)
+      tree[0][i] = b.mantissa[i] ? {24'b0, a.mantissa} << i : 48'b0;
+    for (int level = 0; level < TREE_LEVELS; level++) begin
+      for (int i = 0; i < 24; i++)
+        tree[level+1][i] = '0;
+      for (int group = 0; group < tree_rows(level) / 3; group++) begin
+        tree[level+1][2*group] = tree[level][3*group] ^ tree[level][3*group+1] ^ tree[level][3*group+2];
+        tree[level+1][2*group+1] = ((tree[level][3*group] & tree[level][3*group+1]) | (tree[level][3*group] & tree[level][3*group+2]) | (tree[level][3*group+1] & tree[level][3*group+2])) << 1;
+      end
+      for (int i = 3 * (tree_rows(level) / 3); i < tree_rows(level); i++)
+        tree[level+1][i - tree_rows(level) / 3] = tree[level][i];
+    end
+  end
 
   // F1: addend alignment
-  // The sum is formed in a 77-bit field. The product sits at bits 50..3 and
-  // the unshifted addend at bits 76..53. Bit 0 collects the addend bits shifted
-  // past bit 1, which is below the guard bit of every result that has them.
-  // An addend more than 27 binades above the product is not shifted further
-  // up. The product then stays below a quarter of the addend LSB and rounds
-  // the same way as at its true position.
-  logic signed [11:0] product_exponent;
+  // The sum is formed in a 77-bit field with the product at bits 50..3 and
+  // the unshifted addend at bits 76..53. reference is the exponent of bit 3.
+  // Addend bits shifted below bit 1 are ORed into bit 0, which lies below the
+  // guard bit of every result that has them.
+  // An addend more than 27 binades above the product, and every addend of a
+  // zero product, stays at the top. The product is then below a quarter of
+  // the addend LSB and rounds as it would at its true position.
   logic signed [11:0] shift_raw;
   logic addend_top;
-  logic [6:0] align_shift;
-  logic [99:0] addend_wide;
+  logic addend_gone;
+  logic [75:0] addend_shifted;
+  logic [23:0] lost_mask;
   logic [76:0] aligned;
   logic signed [11:0] reference;
 
-  assign product_exponent = a.exponent + b.exponent;
-  assign shift_raw = 12'sd27 + product_exponent - c.exponent;
+  assign shift_raw = {4'b0, a.field} + {4'b0, b.field} + ~{4'b0, c.field} + (in_fp16 ? 12'sd13 : -12'sd99);
   assign addend_top = a.zero || b.zero || shift_raw <= 0;
-  assign align_shift = addend_top ? 7'd0 : shift_raw > 80 ? 7'd80 : shift_raw[6:0];
-  assign addend_wide = {c.mantissa, 76'b0} >> align_shift;
-  assign aligned = {addend_wide[99:24], |addend_wide[23:0]};
-  assign reference = addend_top ? c.exponent - 12'sd73 : product_exponent - 12'sd46;
+  assign addend_gone = shift_raw > 76;
+  assign addend_shifted = {c.mantissa, 52'b0} >> shift_raw[6:0];
+
+  always_comb begin
+    for (int i = 0; i < 24; i++)
+      lost_mask[i] = shift_raw[6:0] > 7'(52 + i);
+  end
+
+  always_comb begin
+    if (addend_top)
+      aligned = {c.mantissa, 53'b0};
+    else if (addend_gone)
+      aligned = {76'b0, !c.zero};
+    else
+      aligned = {addend_shifted, |(c.mantissa & lost_mask)};
+  end
+
+  assign reference = addend_top ? {4'b0, c.field} - (in_fp16 ? 12'sd88 : 12'sd200) : {4'b0, a.field} + {4'b0, b.field} - (in_fp16 ? 12'sd76 : 12'sd300);
 
   // F1: special results
   logic invalid;
@@ -123,8 +177,23 @@ module rop_fma import rop_pkg::*; (
       special_value = infinity(in_fp16, (a.inf || b.inf) ? product_sign : addend_sign);
   end
 
-  logic [47:0] f1_product;
-  logic [76:0] f1_aligned;
+  // F1: addend into the carry-save pair
+  // The field gets a sign bit 77. In a subtraction the addend is inverted
+  // here and the missing +1 is the carry-in of one of the two F2 adders.
+  logic [77:0] product_sum;
+  logic [77:0] product_carry;
+  logic [77:0] addend_field;
+  logic [77:0] merged_sum;
+  logic [77:0] merged_carry;
+
+  assign product_sum = {27'b0, tree[TREE_LEVELS][0], 3'b0};
+  assign product_carry = {27'b0, tree[TREE_LEVELS][1], 3'b0};
+  assign addend_field = subtract ? ~{1'b0, aligned} : {1'b0, aligned};
+  assign merged_sum = product_sum ^ product_carry ^ addend_field;
+  assign merged_carry = ((product_sum & product_carry) | (product_sum & addend_field) | (product_carry & addend_field)) << 1;
+
+  logic [77:0] f1_sum;
+  logic [77:0] f1_carry;
   logic signed [11:0] f1_reference;
   logic f1_product_sign;
   logic f1_addend_sign;
@@ -135,8 +204,8 @@ module rop_fma import rop_pkg::*; (
   logic [31:0] f1_special_value;
 
   always_ff @(posedge clk) begin
-    f1_product <= product;
-    f1_aligned <= aligned;
+    f1_sum <= merged_sum;
+    f1_carry <= merged_carry;
     f1_reference <= reference;
     f1_product_sign <= product_sign;
     f1_addend_sign <= addend_sign;
@@ -147,20 +216,41 @@ module rop_fma import rop_pkg::*; (
     f1_special_value <= special_value;
   end
 
-  // F2: signed magnitude add
-  logic [76:0] product_field;
-  logic [76:0] total;
-  logic [77:0] difference;
-  logic [76:0] reverse;
+  // F2: compound adder
+  // One Kogge-Stone carry tree gives both plain = sum + carry and
+  // incremented = sum + carry + 1. With the addend inverted, incremented is
+  // product - addend and a negative difference is taken as ~plain.
+  logic [77:0] tree_generate [8];
+  logic [77:0] tree_propagate [8];
+  logic [77:0] half_sum;
+  logic [77:0] plain;
+  logic [77:0] incremented;
+  logic negative;
   logic [76:0] magnitude;
   logic sum_sign;
 
-  assign product_field = {26'b0, f1_product, 3'b0};
-  assign total = product_field + f1_aligned;
-  assign difference = {1'b0, product_field} - {1'b0, f1_aligned};
-  assign reverse = f1_aligned - product_field;
-  assign magnitude = !f1_subtract ? total : difference[77] ? reverse : difference[76:0];
-  assign sum_sign = f1_subtract && difference[77] ? f1_addend_sign : f1_product_sign;
+  always_comb begin
+    tree_generate[0] = f1_sum & f1_carry;
+    tree_propagate[0] = f1_sum | f1_carry;
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < 78; i++) begin
+        if (i >= (1 << level)) begin
+          tree_generate[level+1][i] = tree_generate[level][i] | (tree_propagate[level][i] & tree_generate[level][i - (1 << level)]);
+          tree_propagate[level+1][i] = tree_propagate[level][i] & tree_propagate[level][i - (1 << level)];
+        end else begin
+          tree_generate[level+1][i] = tree_generate[level][i];
+          tree_propagate[level+1][i] = tree_propagate[level][i];
+        end
+      end
+    end
+  end
+
+  assign half_sum = f1_sum ^ f1_carry;
+  assign plain = half_sum ^ {tree_generate[7][76:0], 1'b0};
+  assign incremented = half_sum ^ {tree_generate[7][76:0] | tree_propagate[7][76:0], 1'b1};
+  assign negative = f1_subtract && incremented[77];
+  assign magnitude = !f1_subtract ? plain[76:0] : negative ? ~plain[76:0] : incremented[76:0];
+  assign sum_sign = negative ? f1_addend_sign : f1_product_sign;
 
   logic [76:0] f2_magnitude;
   logic signed [11:0] f2_reference;
@@ -179,7 +269,7 @@ module rop_fma import rop_pkg::*; (
     f2_fp16 <= f1_fp16;
     f2_clamp <= f1_clamp;
     f2_special <= f1_special;
-    f2_special_value <= f1_special_value;
+    f2_special_value <= f1_clamp ? clamped(f1_fp16, f1_special_value) : f1_special_value;
   end
 
   // F3: leading zero count
@@ -249,7 +339,7 @@ module rop_fma import rop_pkg::*; (
     f3_special_value <= f2_special_value;
   end
 
-  // F4: normalisation
+  // F4: normalisation and rounding decision
   logic [76:0] normalized;
   logic [22:0] fraction;
   logic guard;
@@ -264,8 +354,7 @@ module rop_fma import rop_pkg::*; (
 
   logic [7:0] f4_biased;
   logic [22:0] f4_fraction;
-  logic f4_guard;
-  logic f4_sticky;
+  logic f4_round_up;
   logic f4_huge;
   logic f4_sign;
   logic f4_fp16;
@@ -276,8 +365,7 @@ module rop_fma import rop_pkg::*; (
   always_ff @(posedge clk) begin
     f4_biased <= f3_biased[7:0];
     f4_fraction <= fraction;
-    f4_guard <= guard;
-    f4_sticky <= sticky;
+    f4_round_up <= guard && (sticky || fraction[0]);
     f4_huge <= huge;
     f4_sign <= f3_sign;
     f4_fp16 <= f3_fp16;
@@ -291,42 +379,31 @@ module rop_fma import rop_pkg::*; (
   // turns the largest subnormal into the smallest normal and a rounded-up
   // maximum into infinity.
   logic [30:0] body;
-  logic round_up;
   logic [30:0] rounded;
-  logic [31:0] value;
+  logic reaches_one;
 
   assign body = f4_fp16 ? {16'b0, f4_biased[4:0], f4_fraction[9:0]} : {f4_biased, f4_fraction};
-  assign round_up = f4_guard && (f4_sticky || f4_fraction[0]);
-  assign rounded = body + {30'b0, round_up};
+  assign rounded = body + {30'b0, f4_round_up};
+  assign reaches_one = f4_fp16 ? f4_biased[4:0] >= 5'd15 || (f4_biased[4:0] == 5'd14 && &f4_fraction[9:0] && f4_round_up) : f4_biased >= 8'd127 || (f4_biased == 8'd126 && &f4_fraction && f4_round_up);
+
+  // F5: select and clamp
+  // Special values were clamped in F2. Here the sign alone decides the
+  // lower bound, so -0 and results rounded to -0 also clamp to +0.
+  logic [31:0] result;
 
   always_comb begin
     if (f4_special)
-      value = f4_special_value;
-    else if (f4_huge)
-      value = infinity(f4_fp16, f4_sign);
-    else if (f4_fp16)
-      value = {16'b0, f4_sign, rounded[14:0]};
-    else
-      value = {f4_sign, rounded};
-  end
-
-  // F5: clamp to [0, 1]
-  logic below_zero;
-  logic above_one;
-  logic [31:0] result;
-
-  assign below_zero = f4_fp16 ? value[15] || value[14:0] > 15'h7c00 : value[31] || value[30:0] > 31'h7f80_0000;
-  assign above_one = f4_fp16 ? value[14:0] >= 15'h3c00 : value[30:0] >= 31'h3f80_0000;
-
-  always_comb begin
-    if (!f4_clamp)
-      result = value;
-    else if (below_zero)
+      result = f4_special_value;
+    else if (f4_clamp && f4_sign)
       result = 32'h0;
-    else if (above_one)
+    else if (f4_clamp && (f4_huge || reaches_one))
       result = f4_fp16 ? 32'h0000_3c00 : 32'h3f80_0000;
+    else if (f4_huge)
+      result = infinity(f4_fp16, f4_sign);
+    else if (f4_fp16)
+      result = {16'b0, f4_sign, rounded[14:0]};
     else
-      result = value;
+      result = {f4_sign, rounded};
   end
 
   always_ff @(posedge clk)

@@ -23,7 +23,7 @@ module rop_intake
   input  logic [3:0][127:0]        slot_const,
   input  logic                     hold_next,
 
-  input  logic [2:0]               queue_count,
+  input  logic [QUEUE_BITS:0]      queue_count,
   input  logic [ENTRY_BITS:0]      entries_busy,
   output logic                     item_valid,
   output logic                     item_fill,
@@ -169,7 +169,7 @@ module rop_intake
   assign items_ahead = {2'b00, stage_valid} + {2'b00, side1_valid} + {2'b00, side2_valid};
   assign pixels_ahead = {2'b00, stage_valid && !stage_fill} + {2'b00, side1_valid && !side1_fill}
                         + {2'b00, side2_valid && !side2_fill};
-  assign room = queue_count + items_ahead < 3'(ISSUE_DEPTH)
+  assign room = queue_count + (QUEUE_BITS + 1)'(items_ahead) < (QUEUE_BITS + 1)'(ISSUE_DEPTH)
                 && entries_busy + (ENTRY_BITS + 1)'(pixels_ahead) < (ENTRY_BITS + 1)'(FLIGHT_ENTRIES);
 
   assign pixel = head_mask[0] ? 2'd0 : head_mask[1] ? 2'd1 : head_mask[2] ? 2'd2 : 2'd3;

@@ -15,7 +15,7 @@ module rop_issue
   input  logic [127:0]                      item_fd,
   input  logic [11:0]                       item_op,
   input  logic                              item_clamp,
-  output logic [2:0]                        queue_count,
+  output logic [QUEUE_BITS:0]               queue_count,
   output logic [ENTRY_BITS:0]               entries_busy,
 
   output logic [FILL_BITS-1:0]              fill_read_index,
@@ -71,8 +71,8 @@ module rop_issue
   logic [FLIGHT_ENTRIES-1:0]             queue_fill_hits [ISSUE_DEPTH];
   logic [3:0]                            queue_remaining [ISSUE_DEPTH];
   logic [3:0]                            queue_waited [ISSUE_DEPTH];
-  logic [1:0]                            queue_head;
-  logic [2:0]                            queue_used;
+  logic [QUEUE_BITS-1:0]                 queue_head;
+  logic [QUEUE_BITS:0]                   queue_used;
 
   // in-flight table
   logic [FLIGHT_ENTRIES-1:0]             entry_busy;
@@ -129,11 +129,6 @@ module rop_issue
     first_remaining = remaining[0] ? 2'd0 : remaining[1] ? 2'd1 : remaining[2] ? 2'd2 : 2'd3;
   endfunction
 
-  function automatic logic [ISSUE_DEPTH-1:0] bit_at(input logic [1:0] index);
-    bit_at = '0;
-    bit_at[index] = 1'b1;
-  endfunction
-
   // insertion compare
   logic [FLIGHT_ENTRIES-1:0]             pixel_match;
   logic [FLIGHT_ENTRIES-1:0]             fill_match;
@@ -156,15 +151,15 @@ module rop_issue
   end
 
   // queue fronts
-  logic [1:0] front0;
-  logic [1:0] front1;
+  logic [QUEUE_BITS-1:0] front0;
+  logic [QUEUE_BITS-1:0] front1;
   logic       front0_valid;
   logic       front1_valid;
 
   assign front0 = queue_head;
-  assign front1 = queue_head + 2'd1;
-  assign front0_valid = queue_used != 3'd0;
-  assign front1_valid = queue_used > 3'd1;
+  assign front1 = queue_head + 1'b1;
+  assign front0_valid = queue_used != '0;
+  assign front1_valid = queue_used > (QUEUE_BITS + 1)'(1);
 
   // banks written two cycles from now
   logic [BANKS-1:0] banks_written_soon;
@@ -210,7 +205,7 @@ module rop_issue
   logic [3:0] count0;
   logic [3:0] count1;
   logic       fill_issue;
-  logic [1:0] fill_front;
+  logic [QUEUE_BITS-1:0] fill_front;
 
   always_comb begin
     logic [3:0] room;
@@ -282,8 +277,8 @@ module rop_issue
   assign fill_taken = fill_issue;
 
   // pixels of this issue cycle
-  logic [1:0] slot_a;
-  logic [1:0] slot_b;
+  logic [QUEUE_BITS-1:0] slot_a;
+  logic [QUEUE_BITS-1:0] slot_b;
   logic [3:0] take_a;
   logic [3:0] take_b;
   logic [3:0] count_a;
@@ -343,7 +338,7 @@ module rop_issue
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [1:0]            slot;
+      logic [QUEUE_BITS-1:0] slot;
       logic [1:0]            channel;
       logic [3:0]            left;
       logic                  hit_valid;
@@ -385,14 +380,14 @@ module rop_issue
       queue_head <= '0;
       queue_used <= '0;
     end else begin
-      queue_head <= queue_head + pops;
-      queue_used <= queue_used + {2'b00, push} - {1'b0, pops};
+      queue_head <= queue_head + QUEUE_BITS'(pops);
+      queue_used <= queue_used + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(pops);
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [1:0] tail;
-    tail = queue_head + queue_used[1:0];
+    logic [QUEUE_BITS-1:0] tail;
+    tail = queue_head + queue_used[QUEUE_BITS-1:0];
     if (push) begin
       queue_fill[tail] <= item_fill;
       queue_fp16[tail] <= item_fp16;
@@ -538,8 +533,8 @@ module rop_issue
   // pass 1 operands
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic [1:0] slot;
-      logic [1:0] channel;
+      logic [QUEUE_BITS-1:0] slot;
+      logic [1:0]            channel;
       slot = lane_second[l] ? slot_b : slot_a;
       channel = lane_channel[l];
       p1_fp16[l] <= queue_fp16[slot];
@@ -661,7 +656,7 @@ module rop_issue
       records_empty = records_empty && record_valid[k] == '0;
   end
 
-  assign idle = queue_used == 3'd0 && entry_busy == '0 && records_empty && !fill_stage_valid;
+  assign idle = queue_used == '0 && entry_busy == '0 && records_empty && !fill_stage_valid;
 
   always_comb begin
     entries_busy = '0;

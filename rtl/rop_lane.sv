@@ -64,9 +64,15 @@ module rop_lane import rop_pkg::*; (
 
   assign p2_due = store_valid[STORE_DEPTH-1];
 
+  // A pass 1 in the lane's own pass-2 cycle would be dropped by the operand
+  // register, so the issue logic must never send one.
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(p1_valid && p2_due));
+
   // lane clock gate
-  // Each term is the valid of a stage whose successor registers capture in
-  // this cycle. The reset term lets gated registers see the reset clock.
+  // Each term is the valid of a stage whose next registers capture in this
+  // cycle, taken before those registers load it.
   logic gate_enable;
   logic gated_clk;
 

@@ -124,7 +124,7 @@ module rop_slice
 
   // quad intake and factor stage
   logic                  hold_next;
-  logic [2:0]            queue_count;
+  logic [QUEUE_BITS:0]   queue_count;
   logic [ENTRY_BITS:0]   entries_busy;
   logic                  item_valid;
   logic                  item_fill;
