@@ -1,0 +1,107 @@
+=======================
+rop_slice design review
+=======================
+
+Each row is a fault that was shown by working a concrete case through the design.
+The design was changed as the fix column says, and the last column names the testbench run, Murphi model or run record that covers the case.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two quads at one position are accepted in consecutive cycles. The same-pixel check was made when the second quad was written into the buffer, before any pixel of the first had issued, so it read the old destination and its write erased the first blend. A quad could also wait in the buffer longer than the entry it had matched lived.
+     - high
+     - The check is made at H, as the pixel enters the issue queue, against every in-flight entry that is assigned and not retired, whether its pixel still waits in the queue or has issued. Entries are assigned in acceptance order from a ring and freed at the last bank write, and an entry index can only be reassigned to a younger pixel, so the hit stays valid while the pixel waits.
+     - dependent run, ``rop_pipeline`` model
+   * - R2
+     - The result register was the only path from a result back to an operand, and it held each value for one cycle. A dependent pass 2 at a gap of 6 needed its own p and its producer's result from that register in the same cycle, so every hit fell back to the bank and started 15 cycles after its producer.
+     - high
+     - Each lane has a pass-1 store and a hold register, pass 2 runs 7 cycles after pass 1 in the same lane, and the result register serves only the destination forward.
+     - RTL assertion of the dependent-blend bound, dependent run
+   * - R3
+     - Full quads at one position put each dependent pass 2 eight cycles behind its producer. Stalling cannot bring 8 down to 6, so every such pixel waited for the bank write and the stream ran at about half of peak.
+     - high
+     - A result is written to its bank in the cycle it reaches the result register, so a gap of 8 reads the bank and a gap of 6 takes the result register. A gap of 7 cannot occur because every lane alternates its passes.
+     - workload run (at least 0.99 of peak)
+   * - R4
+     - The bank address register is loaded in the cycle before R and the SRAM samples it at the end of R. A read register loaded in R therefore held the previous read, and every destination was one cycle stale.
+     - medium
+     - The bank has no read register. SRAM data crosses the read crossbar in O2, and write data goes from the result register straight to the SRAM pins in W, so a pixel's read and write fall 7 cycles apart on opposite parity.
+     - placed timing of the O2 and W paths at SS (placement run record), workload run
+   * - R5
+     - A fill beat and a quad to one pixel are accepted in the same cycle. The hazard check did not see fill beats, so the quad read the old value and the fill and the blend overwrote each other in either order.
+     - medium
+     - Fill beats are items in the same ordered stream as quads, taken fill first when both were accepted in one cycle. A fill beat writes its banks two cycles after it issues, before any younger pixel reads them, so the quad reads the fill data.
+     - midtraffic run, ``rop_messages`` model
+   * - R6
+     - A flush is followed by a write of the next tile's base. The write waited only for pixels in flight, so it landed as the eviction started and most of the tile went to the new address. A format write during fill also changed the bank mapping of beats already accepted.
+     - medium
+     - A SLOT or TILE write pauses quad and fill intake and waits until every accepted quad and fill beat has been written. A TILE write also waits until no flush is active and the evict engine is idle. The evict engine captures base and format when the flush is taken.
+     - midtraffic run
+   * - R7
+     - Commands crossed as a level toggle with a copy on the core side. After one flush both were 1, a core reset alone cleared the copy, and the core then ran a flush that nobody had written. A configuration reset did the same from the other side, and the parity decided whether a later write was seen.
+     - high
+     - Commands cross as a four-phase request and acknowledge, and each reset clears only its own side.
+     - commands, core_reset and cfg_reset runs, ``rop_messages`` model
+   * - R8
+     - Ready and valid outputs came from synchronous-reset flops and stayed high until the first edge after the reset was asserted. A quad taken at that edge was cleared with the intake, and an AXI write taken at that edge never got a response.
+     - high
+     - The reset is staged. Handshake flops take it one edge before the logic behind them, so a transfer on that edge reaches logic that is not yet in reset and no port accepts a transfer while its logic is in reset.
+     - core_reset and cfg_reset runs, with the reset asserted at several points within a cycle and the port protocols checked
+   * - R9
+     - An FP32 quad at (3, 17) wraps to the bank address of the quad at (3, 1), and a compare of quad positions would miss the hit between them.
+     - medium
+     - An FP32 quad with ``quad_y[4]`` set is accepted, dropped and recorded in QUAD_DROPPED, and the hazard compare uses bank address and bank.
+     - dependent run
+   * - R10
+     - The lanes, operand network and factor stage hold about two thirds of the logic, while the middle band at the first outline is 38% of the free area. The band would sit near 67% local density, above 80% at the frozen 48% outline.
+     - medium
+     - Regions are sized from the per-unit area table of the first synthesis, the intake strip is kept to about 30 um, and the middle band is held near 60%.
+     - per-region density and congestion map at global placement (placement run record)
+   * - R11
+     - The port constraints named the LVT buffer as driver, while the specification's limits name ``BUFx2_ASAP7_75t_R``, so every port would fail the constraint check.
+     - low
+     - Both name ``BUFx2_ASAP7_75t_R``, the weaker and therefore stricter driver, and the flow loads the RVT Liberty for it.
+     - early sign-off run in CI
+
+Ordering, reset and lane count
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Fill writes were not ordered against older pixels. A fill beat accepted while an older pixel to the same word was in flight could be overwritten by that blend's write, and a quad waiting in the buffer behind others could blend on top of a younger fill. Had the fill waited for older quads instead, the fill and the quad could each wait for the other forever.
+     - high
+     - Fixed. Fill beats pass the sequencer and the issue queue in acceptance order with the quads. A fill beat issues only when no older pixel at its bank address and bank pair is in flight and no pixel writes its banks in its write cycle. Pixels never wait for fill beats, so every wait points from a fill beat to an older pixel.
+     - midtraffic run, ``rop_messages`` and ``rop_pipeline`` models
+   * - R13
+     - The reset was asserted asynchronously straight into synchronous-reset flops. The port flop and the logic behind it could see the reset on different edges, so a quad could be accepted and lost.
+     - high
+     - Fixed. Assertion also passes through the plain flops, the port stage is taken from the second and the logic stage from the third.
+     - core_reset and cfg_reset runs, with the reset asserted at several points within a cycle
+   * - R14
+     - With 3 or 5 lanes the channels of one bank word can finish in different cycles. The word cannot be written whole when its first channel is done, and a dependent pass 2 at a gap of 8 would read the bank before the word is complete.
+     - high
+     - Fixed. A split word is written when its last channel is done, the earlier channels wait in ``hold2_q``, and a dependent pass 2 at a gap of 8 takes them from there.
+     - every testbench run at LANES 3, 4 and 5
+   * - R15
+     - The synchronous reset did not reach control flops behind a closed clock gate, so they left reset in an unknown or stale state.
+     - high
+     - Fixed. Every functional gate is forced open during the logic reset, which lasts at least two edges after the gates open, and valid bits are on the free-running clock.
+     - sparse run (no datapath reset between tests), core_reset and cfg_reset runs, four-state simulation
