@@ -27,8 +27,8 @@ module rop_regs import rop_pkg::*; (
   input  logic         core_flush_busy,
   input  logic         core_quad_dropped,
 
-  output logic [31:0]  slot_ctrl [4],
-  output logic [127:0] slot_const [4],
+  output logic [3:0][31:0]  slot_ctrl,
+  output logic [3:0][127:0] slot_const,
   output logic [31:14] tile_base,
   output logic         tile_fp16
 );
@@ -187,11 +187,15 @@ module rop_regs import rop_pkg::*; (
       tile_base <= '0;
       tile_fp16 <= 1'b0;
     end else if (command_done) begin
-      if (cmd_kind == CMD_SLOT && write_channel == 2'd0 && !write_word[2]) begin
-        slot_ctrl[write_slot] <= merge(slot_ctrl[write_slot], write_data, write_strobe) & SLOT_CTRL_MASK;
-      end
-      if (cmd_kind == CMD_SLOT && write_word[2]) begin
-        slot_const[write_slot][32*write_channel +: 32] <= merge(slot_const[write_slot][32*write_channel +: 32], write_data, write_strobe);
+      for (int s = 0; s < 4; s++) begin
+        if (cmd_kind == CMD_SLOT && write_slot == 2'(s) && write_channel == 2'd0 && !write_word[2]) begin
+          slot_ctrl[s] <= merge(slot_ctrl[s], write_data, write_strobe) & SLOT_CTRL_MASK;
+        end
+        for (int c = 0; c < 4; c++) begin
+          if (cmd_kind == CMD_SLOT && write_slot == 2'(s) && write_channel == 2'(c) && write_word[2]) begin
+            slot_const[s][32*c +: 32] <= merge(slot_const[s][32*c +: 32], write_data, write_strobe);
+          end
+        end
       end
       if (cmd_kind == CMD_TILE && write_word == WORD_TILE_BASE) begin
         tile_base <= tile_base_next[31:14];
@@ -211,11 +215,11 @@ module rop_regs import rop_pkg::*; (
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
-      axi_awready <= !aw_held_next;
-      axi_wready <= !w_held_next;
-      axi_bvalid <= b_fire ? 1'b0 : (axi_bvalid || response_now);
-      axi_arready <= !read_busy_next;
-      axi_rvalid <= read_busy_next;
+      axi_awready <= logic_rst_n && !aw_held_next;
+      axi_wready <= logic_rst_n && !w_held_next;
+      axi_bvalid <= logic_rst_n && (b_fire ? 1'b0 : (axi_bvalid || response_now));
+      axi_arready <= logic_rst_n && !read_busy_next;
+      axi_rvalid <= logic_rst_n && read_busy_next;
     end
   end
 

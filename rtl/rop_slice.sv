@@ -78,10 +78,8 @@ module rop_slice
   logic               cmd_ack;
   logic               flush_busy;
   logic               dropped;
-  logic [31:0]        slot_ctrl [4];
-  logic [127:0]       slot_const [4];
-  logic [3:0][31:0]   slot_ctrl_packed;
-  logic [3:0][127:0]  slot_const_packed;
+  logic [3:0][31:0]   slot_ctrl;
+  logic [3:0][127:0]  slot_const;
   logic [31:14]       tile_base;
   logic               tile_fp16;
 
@@ -116,11 +114,6 @@ module rop_slice
     .tile_base         (tile_base),
     .tile_fp16         (tile_fp16)
   );
-
-  for (genvar s = 0; s < 4; s++) begin : slots
-    assign slot_ctrl_packed[s] = slot_ctrl[s];
-    assign slot_const_packed[s] = slot_const[s];
-  end
 
   // quad intake and factor stage
   logic                  hold_next;
@@ -159,8 +152,8 @@ module rop_slice
     .fill_data       (fill_data),
     .fill_addr       (fill_addr),
     .tile_fp16       (tile_fp16),
-    .slot_ctrl       (slot_ctrl_packed),
-    .slot_const      (slot_const_packed),
+    .slot_ctrl       (slot_ctrl),
+    .slot_const      (slot_const),
     .hold_next       (hold_next),
     .queue_count     (queue_count),
     .entries_busy    (entries_busy),

@@ -1820,6 +1820,244 @@ module rop_slice_tb;
     command_round(1'b0, 1'b0, 3);
   endtask
 
+  // quads at pixel 0 of quad (p,0) and fill beats at word 2p, one character a cycle, '-' for none
+  task automatic replay_cycles(string name, string quads, string fills);
+    int last_quad;
+    int last_fill;
+    wait_idle();
+    last_quad = -1;
+    last_fill = -1;
+    for (int i = 0; i < quads.len() || i < fills.len(); i++) begin
+      if (i < fills.len() && fills[i] != "-") begin
+        push_fill(i - last_fill - 1, 2 * (fills[i] - "0"), stimulus.fill_value(tile_fp16, KIND_UNIT));
+        last_fill = i;
+      end
+      if (i < quads.len() && quads[i] != "-") begin
+        push_quad(i - last_quad - 1, quads[i] - "0", 0, 4'b0001, 0, stimulus.quad_value(KIND_UNIT));
+        last_quad = i;
+      end
+    end
+    wait_idle();
+    flush_and_check(name);
+  endtask
+
+  // intake resumes when the last evict read is issued, while the evict queue and the reads in flight still hold words
+  localparam int EVICT_TAIL = EVICT_DEPTH + 3;
+
+  // nothing is accepted from the flush response until its last evict read
+  task automatic flush_during_traffic(string name, int quads, int fills, int offset);
+    int quads_held;
+    int fills_held;
+    int n;
+    wait_idle();
+    for (int i = 0; i < quads; i++)
+      push_quad(i == 0 ? offset : 0, rnd_range(0, 1), 0, 4'b0001, 0, stimulus.quad_value(KIND_UNIT));
+    for (int i = 0; i < fills; i++)
+      push_fill(i == 0 ? offset : rnd_range(0, 1), 2 * rnd_range(0, 1), stimulus.fill_value(tile_fp16, KIND_UNIT));
+    fork
+      reg_write(REG_FLUSH, 32'h1);
+    join_none
+    n = 0;
+    while (evict_expect.size() == 0) begin
+      @(posedge core_clk);
+      n = n + 1;
+      if (n > 2000)
+        fatal($sformatf("watchdog: %s flush not answered", name));
+    end
+    #(skew);
+    quads_held = quads_accepted;
+    fills_held = fills_accepted;
+    while (evict_expect.size() > EVICT_TAIL) begin
+      @(posedge core_clk);
+      #(skew);
+      if (quads_accepted != quads_held || fills_accepted != fills_held)
+        error($sformatf("%s: transfer accepted after the flush response, %0d words before the end of the eviction",
+                        name, evict_expect.size()));
+      quads_held = quads_accepted;
+      fills_held = fills_accepted;
+    end
+    wait_evictions();
+    flushes_checked = flushes_checked + 1;
+    wait_idle();
+  endtask
+
+  task automatic run_protocol();
+    bit write_done;
+    int evicted;
+    int n;
+
+    // every case ends in a flush of all 1024 words
+    max_cycles = 90000;
+    program_tile(random_base(), 1'b0);
+    program_slot(0, make_ctrl(FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, OP_ADD, OP_ADD, 1'b0),
+                 stimulus.konst(KIND_UNIT));
+    fill_all(KIND_UNIT);
+
+    // counterexamples of the issue-pipeline model
+    replay_cycles("pipeline, forward at a gap of 6", "1-01-0", "-00--0-0");
+    replay_cycles("pipeline, waiting pixel", "0000", "--00");
+    replay_cycles("pipeline, gap of 4", "0-00-0", "-11--0");
+    replay_cycles("pipeline, fill behind an older pixel", "1-01---0", "-00--0-0-0-0");
+    replay_cycles("pipeline, fill beside a pixel write", "0000", "--11-----0-----0");
+    replay_cycles("pipeline, full ring", "000-0", "-10--0");
+    replay_cycles("pipeline, fill ahead of younger pixels", "010-0------------0", "-10");
+    replay_cycles("pipeline, superseded entry", "000-0", "-10");
+    replay_cycles("pipeline, two fill beats", "0-00", "-11");
+    replay_cycles("pipeline, lost pixel write", "1-00-0", "-00--0-0");
+    replay_cycles("pipeline, forward from another entry", "1-01-0", "-00--0-0");
+    replay_cycles("pipeline, forward at a gap of 8", "000-0", "-10--0");
+    replay_cycles("pipeline, two pixels in one issue cycle", "11-00", "0-00");
+
+    // same-pixel quads back to back, fill beats to the same and the other word between them
+    replay_cycles("back-to-back blends with fills", "0000", "-010");
+    replay_cycles("back-to-back blends with fills, spaced", "0-0-0-0", "-0-1-0-");
+
+    // a dependent chain with fill beats at its word between the quads
+    for (int gap = 1; gap <= 4; gap++) begin
+      string quads;
+      string fills;
+      quads = "";
+      fills = "";
+      for (int i = 0; i < 6; i++) begin
+        quads = {quads, "0"};
+        fills = {fills, i % 2 == 1 ? "0" : "-"};
+        for (int j = 1; j < gap; j++) begin
+          quads = {quads, "-"};
+          fills = {fills, "-"};
+        end
+      end
+      replay_cycles($sformatf("dependent chain with fills, gap %0d", gap), quads, fills);
+    end
+
+    // a flush written while a quad waits at the port, the quad offset by 0 to 11 cycles
+    for (int offset = 0; offset < 12; offset++)
+      flush_during_traffic($sformatf("flush with a quad at offset %0d", offset), 1, 0, offset);
+
+    // counterexamples of the message model: traffic on both ports across a flush
+    flush_during_traffic("flush across quads", 12, 0, 0);
+    flush_during_traffic("flush across fill beats", 0, 12, 0);
+    flush_during_traffic("flush across quads and fill beats", 12, 12, 2);
+
+    // a second flush written right after the first response
+    evicted = words_evicted;
+    reg_write(REG_FLUSH, 32'h1);
+    reg_write(REG_FLUSH, 32'h1);
+    wait_evictions();
+    flushes_checked = flushes_checked + 2;
+    if (words_evicted != evicted + 2048)
+      error($sformatf("two flushes evicted %0d words", words_evicted - evicted));
+
+    // the same with a slow evict port and traffic between the flushes
+    evict_percent = 50;
+    evicted = words_evicted;
+    reg_write(REG_FLUSH, 32'h1);
+    for (int i = 0; i < 6; i++) begin
+      push_quad(0, rnd_range(0, 1), 0, 4'(rnd_range(1, 15)), 0, stimulus.quad_value(KIND_UNIT));
+      push_fill(0, 2 * rnd_range(0, 1), stimulus.fill_value(tile_fp16, KIND_UNIT));
+    end
+    reg_write(REG_FLUSH, 32'h1);
+    wait_idle();
+    wait_evictions();
+    evict_percent = 100;
+    flushes_checked = flushes_checked + 2;
+    if (words_evicted != evicted + 2048)
+      error($sformatf("two flushes behind a slow evict port evicted %0d words", words_evicted - evicted));
+
+    // slot writes while quads and fill beats stream in
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 40; i++) begin
+        push_quad(rnd_range(0, 1), rnd_range(0, 1), 0, 4'b0001, 0, stimulus.quad_value(KIND_UNIT));
+        push_fill(0, 2 * rnd_range(0, 1), stimulus.fill_value(tile_fp16, KIND_UNIT));
+      end
+      wait_cycles(10 + 7 * k);
+      n = 0;
+      write_done = 1'b0;
+      fork
+        begin
+          program_slot(0, make_ctrl(FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, OP_ADD, OP_ADD, 1'b0),
+                       stimulus.konst(KIND_UNIT));
+          write_done = 1'b1;
+        end
+      join_none
+      while (!write_done) begin
+        @(posedge core_clk);
+        n = n + 1;
+        if (n > 1000)
+          fatal("watchdog: slot writes starved by the fill stream");
+      end
+      wait_idle();
+      flush_and_check($sformatf("slot writes during traffic %0d", k));
+    end
+
+    // a flush held at the evict port, a cfg reset, then a tile write
+    evict_hold = 1'b1;
+    reg_write(REG_FLUSH, 32'h1);
+    wait_cycles(6);
+    assert_cfg_reset(0.5);
+    #(4 * period);
+    cfg_rst_n = 1'b1;
+    write_done = 1'b0;
+    fork
+      begin
+        reg_write(REG_TILE_BASE, random_base());
+        write_done = 1'b1;
+      end
+    join_none
+    wait_cycles(60);
+    if (write_done)
+      error("tile write completed while the flush was held at the evict port");
+    evict_hold = 1'b0;
+    wait_evictions();
+    while (!write_done)
+      @(posedge core_clk);
+    flushes_checked = flushes_checked + 1;
+    program_slot(0, make_ctrl(FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, OP_ADD, OP_ADD, 1'b0),
+                 stimulus.konst(KIND_UNIT));
+
+    // a slot write cut by a short cfg reset while quad_ready is low, then a tile write at once, the reset held
+    // for the specification's two cfg cycles and then for one
+    for (int hold = 2; hold > 0; hold--) begin
+      $display("cycle %0d: slot write cut by a cfg reset of %0d cfg cycles", cycle, hold);
+      for (int i = 0; i < 60; i++)
+        push_quad(0, rnd_range(0, 15), rnd_range(0, 15), 4'hf, 0, stimulus.quad_value(KIND_UNIT));
+      wait_cycles(8);
+      start_side_write(12'h100, make_ctrl(FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, FACTOR_ONE, OP_ADD, OP_ADD, 1'b0));
+      wait_write_taken();
+      n = 0;
+      while (quad_ready !== 1'b0) begin
+        @(posedge core_clk);
+        n = n + 1;
+        if (n > 200)
+          fatal("watchdog: quad_ready did not fall for the slot write");
+      end
+      assert_cfg_reset(0.5);
+      #(2 * hold * period);
+      cfg_rst_n = 1'b1;
+      while (!side_write_done)
+        @(posedge core_clk);
+      write_done = 1'b0;
+      fork
+        begin
+          reg_write(REG_TILE_BASE, random_base());
+          write_done = 1'b1;
+        end
+      join_none
+      n = 0;
+      while (!write_done) begin
+        @(posedge core_clk);
+        n = n + 1;
+        if (n > 1000)
+          fatal("watchdog: tile write after the short cfg reset got no response");
+      end
+      wait_idle();
+      refill_unknown(KIND_UNIT);
+      for (int i = 0; i < 20; i++)
+        push_quad(rnd_range(0, 2), rnd_range(0, 15), rnd_range(0, 15), stimulus.mask(), 0, stimulus.quad_value(KIND_UNIT));
+      wait_idle();
+      flush_and_check($sformatf("after a cfg reset of %0d cfg cycles", hold));
+    end
+  endtask
+
   initial begin : main_sequence
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1858,6 +2096,7 @@ module rop_slice_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "commands": run_commands();
+      "protocol": run_protocol();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -34,8 +34,8 @@ module tb_rop_regs;
   logic cmd_ack = 1'b0;
   logic core_flush_busy = 1'b0;
   logic core_quad_dropped = 1'b0;
-  logic [31:0] slot_ctrl [4];
-  logic [127:0] slot_const [4];
+  logic [3:0][31:0] slot_ctrl;
+  logic [3:0][127:0] slot_const;
   logic [31:14] tile_base;
   logic tile_fp16;
 
