@@ -1,0 +1,76 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+BUILD := $(CURDIR)/build
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line. DFFHQx4 has no
+# scan twin, and RVT cells are loaded only for the port driver of the constraints.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+FLOW_WORK ?= $(BUILD)/flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	RTL_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
+PLACED := $(RESULTS)/3_3_place_gp.odb
+LEGAL := $(RESULTS)/3_5_place_dp.odb
+
+CI_STEPS := sign-lock arith xprop ci-place signoff-early floorplan-check
+
+.PHONY: all ci ci-place synth floorplan place-global place signoff-early floorplan-check sign-lock arith xprop clean-flow
+
+all: place
+
+# flow
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place-global:
+	$(ORFS) $(PLACED)
+
+place:
+	$(ORFS) place
+
+# The flow's own stage reports are left out in CI, which saves several minutes at this size.
+ci-place:
+	$(ORFS) SKIP_REPORT_METRICS=1 place
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# checks of the placed design
+signoff-early:
+	signoff run signoff/rop_slice.toml --early $(PLACED) --out $(BUILD)/signoff/early -j 4
+
+# Keep-outs are judged after legalization, because the global placer lets cells overlap the bank halos.
+floorplan-check:
+	ROP_ODB=$(LEGAL) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+# checks of the sources
+sign-lock:
+	signoff run signoff/rop_slice.toml --only lock,design,bench --out $(BUILD)/signoff/lock -j 4
+
+arith:
+	@test -f model/check_arith.py || { echo "arith: model/check_arith.py is missing"; exit 1; }
+	python3 model/check_arith.py
+
+xprop:
+	@test -f tests/xprop/run.sh || { echo "xprop: tests/xprop/run.sh is missing"; exit 1; }
+	bash tests/xprop/run.sh
+
+# Every step runs even when an earlier one fails, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,57 @@
+export PROJECT_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = rop_slice
+export DESIGN_NICKNAME = rop_slice
+
+# sources
+export VERILOG_FILES ?= $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/rop_slice_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# libraries
+# LVT comes first, so flops and clock buffers are LVT. The RVT buffer library is read only because
+# BUFx2_ASAP7_75t_R drives every port in the constraints.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# synthesis
+# ORFS's area script maps for delay and gave 9% more cells at this clock, so the speed script is used.
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ABC_AREA = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+# The outline holds the synthesized cells at 48% of the free area. The core top is the row edge that puts the
+# lower edge of the north banks on a multiple of the M4 pitch (128.64 um), so place_macro keeps them flush
+# and on track.
+export DIE_AREA = 0 0 186.408 171.6
+export CORE_AREA = 1.08 1.08 185.328 170.64
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export FREE_UTILIZATION = 48
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/after_floorplan.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,25 @@
+Runs
+====
+
+Figures are those of the flow's own reports at the stage reached, with ideal clocks and placement parasitics.
+WNS is the worst setup slack at the slow corner (positive when met) and hold the worst hold slack at the fast
+corner. Area is the synthesized standard-cell area, without the SRAMs. Overflow is the global
+placer's routing overflow (``GPL-0041``). No run has reached detailed routing, so there is no DRC count yet.
+The commit is the one the RTL was taken from (a plus sign marks RTL files that were changed in the working tree
+at the time), with the flow files as they were then.
+
+=========================  ===================  ========  =========  ========  ========  ===  ==========  =======
+run                        stage reached        WNS ps    TNS ps     hold ps   overflow  DRC  area um2    commit
+=========================  ===================  ========  =========  ========  ========  ===  ==========  =======
+`stand-in`_                global placement     n/a       n/a        n/a       2.0       n/a  n/a         6c43c55
+`synth-area`_              synthesis            n/a       n/a        n/a       n/a       n/a  14,606.4    a65590e
+`synth-speed`_             synthesis            n/a       n/a        n/a       n/a       n/a  13,861.1    a65590e
+`place-202`_               global placement     -28.2     -335.7     -17.3     56.2      n/a  13,319.3    a65590e+
+`place-186`_               detailed placement   +85.1     0          -18.6     57.4      n/a  11,515.0    8166843
+=========================  ===================  ========  =========  ========  ========  ===  ==========  =======
+
+.. _stand-in: floorplan.rst
+.. _synth-area: synthesis.rst
+.. _synth-speed: synthesis.rst
+.. _place-202: placement.rst
+.. _place-186: placement.rst

@@ -1,0 +1,203 @@
+# openroad -no_init -exit scripts/check_floorplan.tcl
+# ROP_ODB names another database, ROP_CONFIG another flow configuration.
+set database build/flow/results/asap7/rop_slice/base/3_5_place_dp.odb
+if {[info exists ::env(ROP_ODB)]} {
+  set database $::env(ROP_ODB)
+}
+set config flow/config.mk
+if {[info exists ::env(ROP_CONFIG)]} {
+  set config $::env(ROP_CONFIG)
+}
+
+set passed 0
+set failed 0
+proc judge {item ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS  $item: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL  $item: $detail"
+  }
+}
+
+proc setting {name} {
+  if {![regexp -line "^export $name\\s*=\\s*(.*)$" $::settings -> value]} {
+    error "$name is not set in $::config"
+  }
+  return [string trim $value]
+}
+
+set handle [open $config]
+set settings [read $handle]
+close $handle
+if {[catch {read_db $database} message]} {
+  puts "FAIL  database: $message"
+  puts "0 passed, 1 failed"
+  exit 1
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# outline
+set width [expr {[$die dx] / $dbu}]
+set height [expr {[$die dy] / $dbu}]
+set aspect [expr {max($width, $height) / min($width, $height)}]
+judge outline [expr {$aspect >= 1.0 && $aspect <= 1.2}] [format "%.1f x %.1f um, aspect %.3f (1.0 to 1.2)" $width $height $aspect]
+
+# macros
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+set macros {}
+set standard {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macros $inst
+  } elseif {[[$inst getMaster] getType] eq "CORE"} {
+    lappend standard $inst
+  }
+}
+judge banks [expr {[llength $macros] == 8}] "[llength $macros] fakeram_256x64 placed (8)"
+
+# Banks whose pins face east (MY, R180) must have a bank with pins facing west (R0, MX) across a channel.
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set wrong {}
+set unpaired {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set north [expr {[$box yMin] > $middle}]
+  set legal [expr {$north ? "R0 MY" : "MX R180"}]
+  if {$orient ni $legal} {
+    lappend wrong "[$inst getName] $orient"
+  }
+  if {$orient in {MY R180}} {
+    set partner ""
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$other getOrient] in {R0 MX} && [$near yMin] == [$box yMin] && [$near xMin] > [$box xMax]
+          && ($partner eq "" || [$near xMin] < [[$partner getBBox] xMin])} {
+        set partner $other
+      }
+    }
+    if {$partner eq ""} {
+      lappend unpaired [$inst getName]
+    } else {
+      set channel [expr {([[$partner getBBox] xMin] - [$box xMax]) / $dbu}]
+      if {$channel < 4 * $halo_x} {
+        lappend unpaired "[$inst getName] (channel [format %.2f $channel] um)"
+      }
+    }
+  }
+}
+judge orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "N or FN on the north row, S or FS on the south row"}]
+judge channels [expr {![llength $unpaired]}] [expr {[llength $unpaired] ? "unpaired: [join $unpaired ", "]" : "every east-facing pin edge faces a west-facing one across a channel"}]
+
+# keep-outs
+set intruders 0
+set example ""
+foreach inst $standard {
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x * $dbu && [$box xMin] < [$keep xMax] + $halo_x * $dbu
+        && [$box yMax] > [$keep yMin] - $halo_y * $dbu && [$box yMin] < [$keep yMax] + $halo_y * $dbu} {
+      incr intruders
+      set example [$inst getName]
+    }
+  }
+}
+judge keep-out [expr {$intruders == 0}] "$intruders cells inside the $halo_x x $halo_y um halos $example"
+
+# utilization of the free area
+set free [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set left [expr {max([$box xMin] / $dbu - $halo_x, [$core xMin] / $dbu)}]
+  set right [expr {min([$box xMax] / $dbu + $halo_x, [$core xMax] / $dbu)}]
+  set bottom [expr {max([$box yMin] / $dbu - $halo_y, [$core yMin] / $dbu)}]
+  set top [expr {min([$box yMax] / $dbu + $halo_y, [$core yMax] / $dbu)}]
+  set free [expr {$free - ($right - $left) * ($top - $bottom)}]
+}
+set area 0.0
+foreach inst $standard {
+  set area [expr {$area + [[$inst getMaster] getWidth] / $dbu * [[$inst getMaster] getHeight] / $dbu}]
+}
+set utilization [expr {100.0 * $area / $free}]
+set target [setting FREE_UTILIZATION]
+judge utilization [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%% of %.0f um2 free (target %s%% within 2 points)" $utilization $free $target]
+
+# pin sides
+set sides {
+  west {quad_*}
+  east {fill_* evict_*}
+  south {axi_* core_clk cfg_clk core_rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}
+}
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } else {
+    set side inside
+  }
+  incr count
+  if {$expected eq "" || $side ne $expected} {
+    lappend misplaced "$name on $side"
+  }
+}
+judge pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lrange $misplaced 0 4]" : "$count signal pins on their edges"}]
+
+# routing layers
+set top [setting MAX_ROUTING_LAYER]
+set top_level [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+      if {(!$supply && $level > $top_level) || ($supply && [[$box getTechLayer] getName] ne "M9")} {
+        lappend high "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+judge layers [expr {$top eq "M7" && ![llength $high]}] "signals up to $top (M7), supply pins on M9 [lrange $high 0 4]"
+
+# scan chains
+set scan 0
+foreach inst $standard {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan
+  }
+}
+if {$scan == 0} {
+  puts "NOTE  chains: not judged, the netlist has no scan flops yet"
+} else {
+  judge chains 0 "$scan scan flops, but no chain trace is written yet"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
