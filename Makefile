@@ -19,9 +19,8 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-CI_STEPS := sign-lock arith xprop ci-place signoff-early floorplan-check
-
-.PHONY: all ci ci-place synth floorplan place-global place signoff-early floorplan-check sign-lock arith xprop clean-flow
+.PHONY: all ci ci-steps ci-place synth floorplan place-global place cts grt route finish signoff signoff-run scan-shift \
+	layout-check clock-check-slow clock-check-fast floorplan-check-final signoff-early floorplan-check sign-lock arith xprop model units fma clean-flow
 
 all: place
 
@@ -38,12 +37,55 @@ place-global:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
 # The flow's own stage reports are left out in CI, which saves several minutes at this size.
 ci-place:
 	$(ORFS) SKIP_REPORT_METRICS=1 place
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# sign-off of the layout
+# The whole command runs first, then the project's own checks of the layout, and every one runs even when an
+# earlier one fails.
+FINAL := $(RESULTS)/6_final.odb
+SIGNOFF_STEPS := signoff-run scan-shift xprop layout-check clock-check-slow clock-check-fast floorplan-check-final
+
+signoff: finish
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 8
+
+scan-shift:
+	sh tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
+
+layout-check:
+	ROP_ODB=$(FINAL) ROP_DEF=$(RESULTS)/6_final.def openroad -no_init -exit -threads 4 scripts/check_layout.tcl
+
+clock-check-slow clock-check-fast: clock-check-%:
+	ROP_CORNER=$* ROP_ODB=$(FINAL) ROP_SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit -threads 4 scripts/check_clock.tcl
+
+# The floorplan targets are those of the placed design, so the final run's legalized placement is judged.
+floorplan-check-final:
+	ROP_ODB=$(LEGAL) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
 # checks of the placed design
 signoff-early:
@@ -61,15 +103,39 @@ arith:
 	@test -f model/check_arith.py || { echo "arith: model/check_arith.py is missing"; exit 1; }
 	python3 model/check_arith.py
 
+model:
+	$(MAKE) --no-print-directory -f formal/model.mk
+
+units:
+	sh tests/units/run.sh
+
+fma:
+	sh tests/fma/run.sh
+
 xprop:
 	@test -f tests/xprop/run.sh || { echo "xprop: tests/xprop/run.sh is missing"; exit 1; }
 	bash tests/xprop/run.sh
 
-# Every step runs even when an earlier one fails, and the last line counts them.
+# The checks of the sources run beside the flow, and every step runs even when an earlier one fails.
+CI_SOURCE_STEPS := sign-lock arith xprop
+CI_LAYOUT_STEPS := ci-place signoff-early floorplan-check
+
 ci:
+	@mkdir -p $(BUILD)/ci; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_SOURCE_STEPS)" > $(BUILD)/ci/sources.log 2>&1 & \
+	sources=$$!; \
+	$(MAKE) --no-print-directory ci-steps STEPS="$(CI_LAYOUT_STEPS)" > $(BUILD)/ci/layout.log 2>&1; \
+	layout=$$?; \
+	wait $$sources; \
+	sources=$$?; \
+	cat $(BUILD)/ci/sources.log $(BUILD)/ci/layout.log; \
+	grep -h "^ci: " $(BUILD)/ci/sources.log $(BUILD)/ci/layout.log; \
+	test $$sources -eq 0 && test $$layout -eq 0 && echo "ci: all steps passed"
+
+ci-steps:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	for step in $(STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

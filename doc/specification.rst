@@ -658,7 +658,28 @@ The SRAM clock pins are driven by their bank gates and balanced with the registe
 ``cfg_clk`` has its own small tree in the south-west corner, balanced to the same insertion delay as ``core_clk`` because the paths between the two domains are timed as synchronous.
 Flops and clock buffers are LVT.
 The skew between any two sinks of ``core_clk``, including the SRAM clock pins, and between the two trees comes out of the margin that the cycle budgets below leave each stage for wires and clock.
-Skew and insertion delay are measured once the trees are built.
+Skew and insertion delay are measured once the trees are built, on the extracted layout, against these targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - SS
+     - FF
+   * - ``core_clk`` skew over all sinks, SRAM clock pins included
+     - 60 ps
+     - 40 ps
+   * - ``core_clk`` insertion delay, latest sink
+     - 400 ps
+     - 250 ps
+   * - Difference between the middle insertion delays of ``cfg_clk`` and ``core_clk`` (halfway between earliest and latest sink)
+     - 30 ps
+     - 20 ps
+
+The skew target is half of the 0.12 ns that the cycle budgets leave each stage for wires and clock.
+An insertion delay of 400 ps carries a 5% derate on each side of a path only where launch and capture branches part, which keeps the derate's share of a stage within about 0.04 ns.
+The difference between the trees is the skew of every path between the two domains, so it is held to half the skew target.
 
 Sizes and margins
 =================
@@ -736,14 +757,30 @@ The bank address register is loaded a full cycle before the SRAM samples it, so 
 Outline
 -------
 
-The first outline is about 165 um wide and 150 um high (aspect 1.10, 24,750 um2).
-The eight SRAMs take 8 x 16.72 x 42.0 = 5,618 um2 of it.
-At RTL freeze the outline is set so that the standard cells of the synthesized netlist fill 48% of the area that the SRAMs and their halos leave free, with an aspect ratio from 1.0 to 1.2, and it is fixed from then on.
-With a halo h on every side of each SRAM this gives
+The eight SRAMs take 8 x 16.72 x 42.0 = 5,618 um2 of the core.
+The outline is set so that the placed standard cells of the frozen netlist fill 48% of the area that the SRAMs and their halos leave free, with an aspect ratio from 1.0 to 1.2.
+The halos are 2.16 um at the pin edges and 1.08 um at the others, and the banks lie along the north and south core edges, so the SRAMs and halos block 7,251 um2 of the core.
 
-   W x H = 8 x (16.72 + 2h) x (42.0 + 2h) + A_cells / 0.48
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
 
-where A_cells is the standard-cell area of the netlist.
+   * - Step
+     - Value
+   * - Placed standard-cell area of the frozen netlist (scan flops and placement repair included)
+     - 12,168.5 um2
+   * - Free area at 48%
+     - 12,168.5 / 0.48 = 25,351 um2
+   * - Core area, free area plus SRAMs and halos
+     - 25,351 + 7,251 = 32,602 um2
+   * - Core height, 636 rows of 0.27 um (a row count of 4 modulo 8 keeps the north banks on the M4 tracks)
+     - 171.72 um
+   * - Core width, 3,516 sites of 0.054 um
+     - 189.864 um
+   * - Die, with a 1.08 um margin on every side
+     - 192.024 x 173.88 um, 33,389 um2, aspect 1.104
+
+The outline was fixed at RTL freeze and does not change from then on.
 
 Area by region
 ==============

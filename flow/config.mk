@@ -35,11 +35,11 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# The outline holds the synthesized cells at 48% of the free area. The core top is the row edge that puts the
-# lower edge of the north banks on a multiple of the M4 pitch (128.64 um), so place_macro keeps them flush
-# and on track.
-export DIE_AREA = 0 0 186.408 171.6
-export CORE_AREA = 1.08 1.08 185.328 170.64
+# The outline is fixed at RTL freeze. It holds the placed cells of the frozen netlist at 48% of the free area.
+# The core top is the row edge that puts the lower edge of the north banks on a multiple of the M4 pitch
+# (130.8 um), so place_macro keeps them flush and on track.
+export DIE_AREA = 0 0 192.024 173.88
+export CORE_AREA = 1.08 1.08 190.944 172.8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
@@ -47,11 +47,29 @@ export FREE_UTILIZATION = 48
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/after_floorplan.tcl
 
+# scan
+# Flops are swapped for scan flops on the floorplan and stitched into chains once the first placement gives
+# their locations. scan_en is left free in the flow, so that the shift paths get hold repair too.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export ROP_SCAN_EN_FREE = 1
+
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
+# clock tree
+# Timing is repaired after the tree in the hook, once the constraints have been read again with the tree built.
+export ROP_FUNC_SDC = $(PROJECT_DIR)/constraints/rop_slice_func.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_before.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -52,6 +52,7 @@ set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set core_clock [$block findNet core_clk]
 set first_cfg [expr {[llength $core_flops]}]
 
+set lengths {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
@@ -112,5 +113,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   utl::info FLW 214 "scan chain $chain: $length flops"
+  lappend lengths "+chain$chain=$length"
   set start [expr {$start + $length}]
 }
+
+# chain lengths for the scan shift simulation
+set length_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $length_file [join $lengths "\n"]
+close $length_file

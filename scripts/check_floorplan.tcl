@@ -187,16 +187,99 @@ foreach bterm [$block getBTerms] {
 judge layers [expr {$top eq "M7" && ![llength $high]}] "signals up to $top (M7), supply pins on M9 [lrange $high 0 4]"
 
 # scan chains
-set scan 0
+# Each chain is walked from its scan_in port through the scan inputs and lockup latches to its scan_out port.
+set scan_flops {}
 foreach inst $standard {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan
+    dict set scan_flops [$inst getName] 0
   }
 }
-if {$scan == 0} {
+if {![dict size $scan_flops]} {
   puts "NOTE  chains: not judged, the netlist has no scan flops yet"
 } else {
-  judge chains 0 "$scan scan flops, but no chain trace is written yet"
+  # The next stage of a chain is found through any buffers or inverters that repair put on the net.
+  proc next_stages {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+      set following {}
+      foreach current $nets {
+        foreach bterm [$current getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+          }
+        }
+        foreach iterm [$current getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          set master [[$inst getMaster] getName]
+          if {$pin eq "SI" && [string match SDF* $master]} {
+            lappend found [list flop $inst]
+          } elseif {$pin eq "D" && [string match DLL* $master]} {
+            lappend found [list latch $inst]
+          } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+            lappend following [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $following
+    }
+    return $found
+  }
+
+  set lengths {}
+  set broken {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set last ""
+    while {$net ne "NULL"} {
+      set stages [next_stages $net]
+      set net "NULL"
+      if {[llength $stages] != 1} {
+        lappend broken "chain $chain forks or stops after $length flops: $stages"
+        break
+      }
+      lassign [lindex $stages 0] kind object
+      if {$kind eq "port"} {
+        if {$object eq "scan_out\[$chain\]"} {
+          lappend lengths $length
+        } else {
+          lappend broken "chain $chain ends on $object"
+        }
+      } elseif {$kind eq "latch"} {
+        set net [[$object findITerm Q] getNet]
+      } else {
+        dict incr scan_flops [$object getName]
+        set last [$object getName]
+        incr length
+        set net [[$object findITerm QN] getNet]
+      }
+      if {$length > [dict size $scan_flops]} {
+        lappend broken "chain $chain loops"
+        break
+      }
+    }
+    if {[llength $lengths] != $chain + 1 && [llength $broken] == 0} {
+      lappend broken "chain $chain does not reach scan_out\[$chain\] after $length flops"
+    }
+    if {[regexp {_reset\.|sync} $last]} {
+      lappend broken "chain $chain ends on $last"
+    }
+  }
+  set missing 0
+  set twice 0
+  dict for {name visits} $scan_flops {
+    if {$visits == 0} {
+      incr missing
+    } elseif {$visits > 1} {
+      incr twice
+    }
+  }
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+  judge chains [expr {![llength $broken] && [llength $lengths] == 8 && $spread >= 0 && $spread <= 1 && !$missing && !$twice}] \
+    "lengths $lengths, $missing scan flops on no chain, $twice on two [lrange $broken 0 3]"
 }
 
 puts "$passed passed, $failed failed"

@@ -63,6 +63,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis, and the RTL ties scan_out low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from core_clk to cfg_clk flops holds the shifted bit for half a cycle"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
@@ -122,3 +127,14 @@ sources.VSS = [
   ["M9", 176.580, 100.000],
   ["M9", 176.580, 145.800],
 ]
+
+# arms that only other lane counts or scan test reach
+[[coverage.exclude]]
+module = "rop_issue"
+text = ["first_remaining = remaining[0]", "if (queue_remaining[front0][c]) begin", "if (issue_b"]
+reason = "At LANES 4 a pixel always takes all four lanes in one issue cycle, so every queued pixel still has all four channels left when it issues and no second pixel can issue beside it. A pixel split over two issue cycles and a second pixel in the same cycle occur only at LANES 3 and 5."
+
+[[coverage.exclude]]
+module = "rop_reset_sync"
+text = ["test_mode ? rst_n"]
+reason = "test_mode is held at 0 in functional mode. The bypass of the reset synchronizers is used only in scan test, where the tester drives the resets directly."
