@@ -28,10 +28,9 @@ if {![info exists ::env(ROP_SCAN_EN_FREE)] || !$::env(ROP_SCAN_EN_FREE)} {
   # the scan inputs of the flops get hold repair too.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # With scan_en free, its paths to the flops' SE pins get the shift period for setup, as in the shift mode,
-  # since scan_en never changes in function. Hold stays on the same edge.
-  set_multicycle_path -setup 9 -from [get_ports scan_en]
-  set_multicycle_path -hold 8 -from [get_ports scan_en]
+  # With scan_en free, its paths to the SE pins are timed for hold only. scan_en never changes in function,
+  # where sign-off holds it at 0, and the shift mode times its setup at the shift period.
+  set_false_path -setup -from [get_ports scan_en]
 }
 # test_mode is 0 in function, which keeps the reset synchronizers in the reset paths.
 set_case_analysis 0 [get_ports test_mode]

@@ -65,7 +65,10 @@ Fixes
   192.024 x 173.88 um. The derivation is in the specification's outline section.
 - ``cfg_clk`` gets delay buffers at its root after the tree (``flow/clock_tree_after.tcl``). On this run's
   tree, 14 ``BUFx4f`` stages of 17.8 ps each brought the middles within 0.1 ps at SS.
-- With ``scan_en`` free, its paths to ``SE`` pins get the shift period for setup in the flow's constraints.
+- With ``scan_en`` free, its paths to ``SE`` pins are timed for hold only in the flow's constraints. A first
+  try gave them the shift period by a multicycle of 9 for setup and 8 for hold, which for paths into
+  ``cfg_clk`` flops put the hold check eight ``core_clk`` cycles late (-8,702.9 ps at placement), because a
+  hold multiplier counts launch cycles. That run was stopped before the tree was built.
 - Global routing keeps more of M2 and M3 for pin access (adjustments 0.45 and 0.35, 0.2 above).
 - The chain trace follows buffers and inverters.
 

@@ -87,45 +87,45 @@ sources.VDD = [
   ["M9", 19.980, 20.000],
   ["M9", 19.980, 60.000],
   ["M9", 19.980, 100.000],
-  ["M9", 19.980, 145.800],
+  ["M9", 19.980, 146.940],
   ["M9", 63.180, 20.000],
   ["M9", 63.180, 60.000],
   ["M9", 63.180, 100.000],
-  ["M9", 63.180, 145.800],
+  ["M9", 63.180, 146.940],
   ["M9", 95.580, 20.000],
   ["M9", 95.580, 60.000],
   ["M9", 95.580, 100.000],
-  ["M9", 95.580, 145.800],
+  ["M9", 95.580, 146.940],
   ["M9", 138.780, 20.000],
   ["M9", 138.780, 60.000],
   ["M9", 138.780, 100.000],
-  ["M9", 138.780, 145.800],
+  ["M9", 138.780, 146.940],
   ["M9", 171.180, 20.000],
   ["M9", 171.180, 60.000],
   ["M9", 171.180, 100.000],
-  ["M9", 171.180, 145.800],
+  ["M9", 171.180, 146.940],
 ]
 sources.VSS = [
   ["M9", 25.380, 20.000],
   ["M9", 25.380, 60.000],
   ["M9", 25.380, 100.000],
-  ["M9", 25.380, 145.800],
+  ["M9", 25.380, 146.940],
   ["M9", 57.780, 20.000],
   ["M9", 57.780, 60.000],
   ["M9", 57.780, 100.000],
-  ["M9", 57.780, 145.800],
+  ["M9", 57.780, 146.940],
   ["M9", 100.980, 20.000],
   ["M9", 100.980, 60.000],
   ["M9", 100.980, 100.000],
-  ["M9", 100.980, 145.800],
+  ["M9", 100.980, 146.940],
   ["M9", 144.180, 20.000],
   ["M9", 144.180, 60.000],
   ["M9", 144.180, 100.000],
-  ["M9", 144.180, 145.800],
+  ["M9", 144.180, 146.940],
   ["M9", 176.580, 20.000],
   ["M9", 176.580, 60.000],
   ["M9", 176.580, 100.000],
-  ["M9", 176.580, 145.800],
+  ["M9", 176.580, 146.940],
 ]
 
 # arms that only other lane counts or scan test reach
