@@ -97,7 +97,7 @@ floorplan-check:
 
 # checks of the sources
 sign-lock:
-	signoff run signoff/rop_slice.toml --only lock,design,bench --out $(BUILD)/signoff/lock -j 4
+	signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lock -j 4
 
 arith:
 	@test -f model/check_arith.py || { echo "arith: model/check_arith.py is missing"; exit 1; }

@@ -128,13 +128,3 @@ sources.VSS = [
   ["M9", 176.580, 146.940],
 ]
 
-# arms that only other lane counts or scan test reach
-[[coverage.exclude]]
-module = "rop_issue"
-text = ["first_remaining = remaining[0]", "if (queue_remaining[front0][c]) begin", "if (issue_b"]
-reason = "At LANES 4 a pixel always takes all four lanes in one issue cycle, so every queued pixel still has all four channels left when it issues and no second pixel can issue beside it. A pixel split over two issue cycles and a second pixel in the same cycle occur only at LANES 3 and 5."
-
-[[coverage.exclude]]
-module = "rop_reset_sync"
-text = ["test_mode ? rst_n"]
-reason = "test_mode is held at 0 in functional mode. The bypass of the reset synchronizers is used only in scan test, where the tester drives the resets directly."

@@ -1177,6 +1177,10 @@ module rop_slice_tb;
     $display("workload: %0d pixels in %0d cycles, peak %0d per kcycle", window_pixels, window_cycles, LANES * 125);
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE pixels_per_kcycle %0.1f", rate);
+
+    // repeated quads sit 8 cycles apart per pixel, beyond the dependent-blend bound, so none of them waits
+    if (rate < 0.99 * 125 * LANES)
+      error($sformatf("workload rate %0.1f pixels per kcycle, below 0.99 of the peak %0d", rate, 125 * LANES));
   endtask
 
   // every factor, operation and clamp setting on all four slots, both formats
@@ -1200,6 +1204,140 @@ module rop_slice_tb;
           flush_and_check($sformatf("%s round %0d", fp16 ? "FP16" : "FP32", round));
         end
       end
+    end
+  endtask
+
+  // directed pixels through slot 0, four to a quad, each word filled with its destination ahead of the quad
+  // (sources are FP32 RGBA, destinations are a whole FP32 pixel or an FP16 pixel in bits [63:0])
+  task automatic directed_blend(string name, bit fp16, logic [31:0] ctrl, logic [127:0] konst,
+                                logic [127:0] sources [$], logic [127:0] dests [$]);
+    int qx;
+    int qy;
+    logic [511:0] color;
+
+    while (sources.size() % 4 != 0) begin
+      sources.push_back(sources[0]);
+      dests.push_back(dests[0]);
+    end
+    if (fp16 != tile_fp16)
+      reg_write(REG_TILE_FORMAT, {31'h0, fp16});
+    program_slot(0, ctrl, konst);
+
+    for (int k = 0; k < sources.size(); k += 4) begin
+      qx = (k / 4) % 16;
+      qy = k / 64;
+      if (fp16) begin
+        push_fill(0, pixel_word(1'b1, qx, qy, 0), {dests[k + 1][63:0], dests[k][63:0]});
+        push_fill(0, pixel_word(1'b1, qx, qy, 2), {dests[k + 3][63:0], dests[k + 2][63:0]});
+      end else begin
+        for (int p = 0; p < 4; p++)
+          push_fill(0, pixel_word(1'b0, qx, qy, p), dests[k + p]);
+      end
+    end
+    wait_fills_idle();
+
+    for (int k = 0; k < sources.size(); k += 4) begin
+      color = {sources[k + 3], sources[k + 2], sources[k + 1], sources[k]};
+      push_quad(0, (k / 4) % 16, k / 64, 4'hf, 0, color);
+    end
+    wait_idle();
+    flush_and_check(name);
+  endtask
+
+  // edge cases of the factor stage and the fused datapath, each with its own slot setting
+  task automatic run_special_cases();
+    logic [127:0] sources [$];
+    logic [127:0] dests [$];
+    logic [22:0] high;
+    logic [31:0] alpha;
+    logic [31:0] value;
+    logic [31:0] tiny;
+    logic [15:0] half;
+    logic [127:0] pixel;
+    logic [127:0] wide;
+    int exponent;
+
+    program_tile(random_base(), 1'b0);
+
+    // 1 - a for alpha just below 1.0, with the leading one of the difference at every fraction bit, and just above
+    for (int fp16 = 0; fp16 < 2; fp16++) begin
+      sources.delete();
+      dests.delete();
+      for (int lead = 0; lead < 23; lead++) begin
+        high = 23'h7f_ffff << (lead + 1);
+        for (int low = -1; low < lead; low++) begin
+          alpha = {9'h07e, high | (low >= 0 ? 23'(1) << low : 23'h0)};
+          sources.push_back({alpha, stimulus.unit32(), stimulus.unit32(), stimulus.unit32()});
+          dests.push_back(stimulus.fill_value(1'(fp16), KIND_UNIT));
+        end
+        sources.push_back({32'h3f80_0000 | 32'(1 << lead), stimulus.unit32(), stimulus.unit32(), stimulus.unit32()});
+        dests.push_back(stimulus.fill_value(1'(fp16), KIND_UNIT));
+      end
+      sources.push_back({32'h3f7f_ffff, stimulus.unit32(), stimulus.unit32(), stimulus.unit32()});
+      dests.push_back(stimulus.fill_value(1'(fp16), KIND_UNIT));
+      directed_blend($sformatf("%s one minus alpha near 1", fp16 ? "FP16" : "FP32"), 1'(fp16),
+                     make_ctrl(FACTOR_ONE_MINUS_SRC_ALPHA, FACTOR_ONE_MINUS_SRC_ALPHA, FACTOR_ONE_MINUS_SRC_ALPHA,
+                               FACTOR_SRC_ALPHA, OP_ADD, OP_ADD, 1'b0), stimulus.konst(KIND_UNIT), sources, dests);
+    end
+
+    // a zero product beside an addend far below the other factor, from a factor Zero and from a destination 0
+    sources.delete();
+    dests.delete();
+    for (int i = 0; i < 48; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        pixel[32*c +: 32] = (i % 8 == 0) ? {1'(rnd()), 8'h00, 23'(rnd())} : {1'(rnd()), 8'(rnd_range(1, 78)), 23'(rnd())};
+        wide[32*c +: 32] = {1'(rnd()), 8'(rnd_range(150, 254)), 23'(rnd())};
+      end
+      sources.push_back(pixel);
+      dests.push_back(wide);
+    end
+    directed_blend("FP32 zero factor with a huge destination", 1'b0,
+                   make_ctrl(FACTOR_ONE, FACTOR_ZERO, FACTOR_ONE, FACTOR_ZERO, OP_ADD, OP_SUBTRACT, 1'b0),
+                   stimulus.konst(KIND_UNIT), sources, dests);
+    for (int i = 0; i < 48; i++)
+      dests[i] = {1'(rnd()), 31'h0, 1'(rnd()), 31'h0, 1'(rnd()), 31'h0, 1'(rnd()), 31'h0};
+    directed_blend("FP32 zero destination with a huge factor", 1'b0,
+                   make_ctrl(FACTOR_ONE, FACTOR_CONST_COLOR, FACTOR_ONE, FACTOR_CONST_ALPHA, OP_ADD,
+                             OP_REVERSE_SUBTRACT, 1'b0),
+                   {32'h7e12_3457, 32'hfd80_0001, 32'h7f7f_ffff, 32'h6000_0000}, sources, dests);
+
+    // exact cancellation: p = RN(K*s) against K*d with s = d and K = 1 + ulp, which leaves the rounding error of
+    // the product with its leading one at every bit below the product's lsb
+    for (int fp16 = 0; fp16 < 2; fp16++) begin
+      sources.delete();
+      dests.delete();
+      for (int k = 0; k < (fp16 ? 10 : 23); k++)
+        for (int j = 0; j < 3; j++) begin
+          exponent = fp16 ? rnd_range(-6, 6) : rnd_range(-40, 40);
+          value = {1'(rnd()), 8'(127 + exponent), fp16 ? 23'(1 << (k + 13)) : 23'(1 << k)};
+          half = {value[31], 5'(15 + exponent), 10'(1 << k)};
+          sources.push_back({4{value}});
+          dests.push_back(fp16 ? {64'h0, {4{half}}} : {4{value}});
+        end
+      directed_blend($sformatf("%s exact cancellation", fp16 ? "FP16" : "FP32"), 1'(fp16),
+                     make_ctrl(FACTOR_CONST_COLOR, FACTOR_CONST_COLOR, FACTOR_CONST_COLOR, FACTOR_CONST_COLOR,
+                               OP_SUBTRACT, OP_REVERSE_SUBTRACT, 1'b0),
+                     {4{fp16 ? 32'h3f80_2000 : 32'h3f80_0001}}, sources, dests);
+    end
+
+    // K*d exactly halfway between two results, with a tiny p of either sign just above, at and below its lsb
+    for (int fp16 = 0; fp16 < 2; fp16++) begin
+      sources.delete();
+      dests.delete();
+      for (int offset = -3; offset <= 3; offset++)
+        for (int sign = 0; sign < 2; sign++)
+          for (int j = 0; j < 3; j++) begin
+            exponent = fp16 ? rnd_range(-4, 4) : rnd_range(-40, 40);
+            value = {1'b0, 8'(127 + exponent), 23'h40_0000};
+            half = {1'b0, 5'(15 + exponent), 10'h200};
+            tiny = {1'(sign), 8'(127 + exponent - (fp16 ? 20 : 46) + offset), j == 2 ? 23'(rnd()) : 23'h0};
+            sources.push_back({4{tiny}});
+            dests.push_back(fp16 ? {64'h0, {4{half}}} : {4{value}});
+          end
+      directed_blend($sformatf("%s halfway product less a tiny addend", fp16 ? "FP16" : "FP32"), 1'(fp16),
+                     make_ctrl(FACTOR_ONE, FACTOR_CONST_COLOR, FACTOR_ONE, FACTOR_CONST_COLOR, OP_REVERSE_SUBTRACT,
+                               OP_ADD, 1'b0),
+                     {4{fp16 ? 32'h3f80_2000 : 32'h3f80_0001}}, sources, dests);
     end
   endtask
 
@@ -1243,8 +1381,38 @@ module rop_slice_tb;
         end
       end
       wait_idle();
+      dependent_chain(40);
       flush_and_check(fp16 ? "FP16 dependent" : "FP32 dependent");
     end
+  endtask
+
+  // one pixel again and again issues once every 6 cycles, the dependent-blend bound, and the port keeps pace
+  task automatic dependent_chain(int count);
+    int qx;
+    int qy;
+    int pixel;
+    int start;
+    longint first;
+    longint taken;
+
+    qx = rnd_range(0, 15);
+    qy = random_qy();
+    pixel = rnd_range(0, 3);
+    start = quads_accepted;
+    for (int i = 0; i < count; i++)
+      push_quad(0, qx, qy, 4'(1 << pixel), rnd_range(0, 3), stimulus.quad_value(KIND_MIXED));
+
+    // measured from the tenth quad, once the buffer and the issue queue are full
+    while (quads_accepted < start + 10)
+      @(posedge core_clk);
+    first = cycle;
+    while (quads_accepted < start + count)
+      @(posedge core_clk);
+    taken = cycle - first;
+    $display("dependent chain: %0d quads in %0d cycles", count - 10, taken);
+    if (taken > 6 * (count - 10) + 2)
+      error($sformatf("dependent chain of %0d quads took %0d cycles, the bound allows %0d", count - 10, taken,
+                      6 * (count - 10)));
   endtask
 
   // single quads between bubbles of every length, three phases with no reset in between
@@ -2088,7 +2256,10 @@ module rop_slice_tb;
     case (test_name)
       "workload": run_workload();
       "random": run_blend(KIND_MIXED, 4, 120);
-      "special": run_blend(KIND_SPECIAL, 3, 90);
+      "special": begin
+        run_blend(KIND_SPECIAL, 3, 90);
+        run_special_cases();
+      end
       "dependent": run_dependent();
       "sparse": run_sparse();
       "backpressure": run_backpressure();
