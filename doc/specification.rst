@@ -782,6 +782,12 @@ The halos are 2.16 um at the pin edges and 1.08 um at the others, and the banks 
 
 The outline was fixed at RTL freeze and does not change from then on.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit e4d6f73.
+From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+
 Area by region
 ==============
 

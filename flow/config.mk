@@ -57,6 +57,8 @@ export ROP_SCAN_EN_FREE = 1
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.60
+# Repair leaves 10% of the slew limit, since extraction after routing put 18 pins 2% over it.
+export SLEW_MARGIN = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
 # clock tree

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Figures are those of the flow's own reports at the stage reached, with ideal clocks and placement parasitics.
-WNS is the worst setup slack at the slow corner (positive when met) and hold the worst hold slack at the fast
-corner. Area is the synthesized standard-cell area, without the SRAMs. Overflow is the global
-placer's routing overflow (``GPL-0041``). No run has reached detailed routing, so there is no DRC count yet.
+Figures are those of the flow's own reports at the stage reached: ideal clocks and placement parasitics up to
+placement, propagated clocks after the tree, global-route parasitics at global routing and extracted
+parasitics after detailed routing. WNS is the worst setup slack at the slow corner (positive when met) and
+hold the worst hold slack at the fast corner. Area is the synthesized standard-cell area, without the SRAMs.
+Overflow is the global placer's routing overflow (``GPL-0041``) up to placement and the global router's
+after it. DRC is the detailed router's count.
 The commit is the one the RTL was taken from (a plus sign marks RTL files that were changed in the working tree
 at the time), with the flow files as they were then.
 
@@ -16,6 +18,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `synth-speed`_             synthesis            n/a       n/a        n/a       n/a       n/a  13,861.1    a65590e
 `place-202`_               global placement     -28.2     -335.7     -17.3     56.2      n/a  13,319.3    a65590e+
 `place-186`_               detailed placement   +85.1     0          -18.6     57.4      n/a  11,515.0    8166843
+`trial`_                   global route         -5.5      -130.2     met       0         n/a  11,442.7    7c702c5
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -23,3 +26,4 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _synth-speed: synthesis.rst
 .. _place-202: placement.rst
 .. _place-186: placement.rst
+.. _trial: trial.rst

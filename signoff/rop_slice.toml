@@ -1,6 +1,9 @@
 include = "signoff/rop_slice.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two outside the slice, with its rising edges on core_clk rising edges
+related_clocks = [["cfg_clk", "core_clk"]]
+
 [files]
 synth = "build/flow/results/asap7/rop_slice/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rop_slice/base/6_final.odb"
@@ -68,21 +71,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from core_clk to cfg_clk flops holds the shifted bit for half a cycle"
 
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "evict_addr[0]", "evict_addr[1]", "evict_addr[2]", "evict_addr[3]"]
+reason = "the register port answers only OKAY (0) or SLVERR (2), and evict addresses step by 16 bytes from a 16 KiB aligned tile base"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored as the interface states"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through the two-stage rop_reset_sync of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "test_mode"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so in test the resets reach the flops directly and are held by the tester"
 
 # feed points written by scripts/feed_points.tcl from the placed grid
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 sources.VDD = [
   ["M9", 19.980, 20.000],
   ["M9", 19.980, 60.000],

@@ -1,0 +1,27 @@
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+switch $::env(ROP_VIEW) {
+  placement {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+  }
+  congestion {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_heatmap RUDY ShowLegend 1
+  }
+  routing {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  }
+}
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 600.0}] $::env(ROP_PNG)
