@@ -88,18 +88,19 @@ module rop_issue
 
   // job records, stage k is k cycles after issue
   // A record holds up to two pixels (one with four lanes, where a pixel fills every lane) and one job a lane.
-  logic [LANES-1:0]                      record_valid [1:RECORD_DEPTH];
-  logic [LANES-1:0]                      record_second [1:RECORD_DEPTH];
-  logic [1:0]                            record_channel [1:RECORD_DEPTH][LANES];
-  logic [LANES-1:0]                      record_word_last [1:RECORD_DEPTH];
-  logic [LANES-1:0]                      record_pixel_last [1:RECORD_DEPTH];
-  logic [LANES-1:0]                      record_forward [1:7];
-  logic [LANES-1:0]                      record_hold [1:7];
-  logic [LANE_BITS-1:0]                  record_source [1:7][LANES];
-  logic [ENTRY_BITS-1:0]                 record_entry [1:RECORD_DEPTH][PIXELS];
-  logic [7:0]                            record_addr [1:RECORD_DEPTH][PIXELS];
-  logic [2:0]                            record_bank [1:RECORD_DEPTH][PIXELS];
-  logic [PIXELS-1:0]                     record_fp16 [1:RECORD_DEPTH];
+  // The records are packed, because unpacked arrays become memories that synthesis widens and renames.
+  logic [RECORD_DEPTH:1][LANES-1:0]                  record_valid;
+  logic [RECORD_DEPTH:1][LANES-1:0]                  record_second;
+  logic [RECORD_DEPTH:1][LANES-1:0][1:0]             record_channel;
+  logic [RECORD_DEPTH:1][LANES-1:0]                  record_word_last;
+  logic [RECORD_DEPTH:1][LANES-1:0]                  record_pixel_last;
+  logic [7:1][LANES-1:0]                             record_forward;
+  logic [7:1][LANES-1:0]                             record_hold;
+  logic [7:1][LANES-1:0][LANE_BITS-1:0]              record_source;
+  logic [RECORD_DEPTH:1][PIXELS-1:0][ENTRY_BITS-1:0] record_entry;
+  logic [RECORD_DEPTH:1][PIXELS-1:0][7:0]            record_addr;
+  logic [RECORD_DEPTH:1][PIXELS-1:0][2:0]            record_bank;
+  logic [RECORD_DEPTH:1][PIXELS-1:0]                 record_fp16;
 
   logic                                  issue_phase;
   logic                                  fill_stage_valid;
@@ -111,7 +112,7 @@ module rop_issue
     channel_bank = fp16 ? bank : {bank[2:1], channel[1]};
   endfunction
 
-  function automatic logic [2:0] job_bank(input logic [PIXELS-1:0] fp16, input logic [2:0] bank [PIXELS],
+  function automatic logic [2:0] job_bank(input logic [PIXELS-1:0] fp16, input logic [PIXELS-1:0][2:0] bank,
                                           input logic second, input logic [1:0] channel);
     logic which;
     which = PIXELS == 2 && second;
