@@ -19,7 +19,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: all ci ci-steps ci-place synth floorplan place-global place cts grt route finish signoff signoff-run scan-shift \
+.PHONY: all ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
 	layout-check clock-check-slow clock-check-fast floorplan-check-final signoff-early floorplan-check sign-lock arith xprop model units fma clean-flow
 
 all: place
@@ -56,13 +56,27 @@ ci-place:
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
+# ECO on the routed database
+# The base run's routed database is repaired once more in a variant of its own, which then gets its final
+# report and GDS. The script's last message shows that it ran to the end.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/eco
+ECO_LOG := $(FLOW_WORK)/logs/asap7/rop_slice/eco/6_0_eco.log
+
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	rm -f $(ECO_LOG)
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	@grep -q "FLW-0502" $(ECO_LOG) || { echo "eco: the script did not finish, see $(ECO_LOG)"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # sign-off of the layout
 # The whole command runs first, then the project's own checks of the layout, and every one runs even when an
 # earlier one fails.
-FINAL := $(RESULTS)/6_final.odb
+FINAL := $(ECO_RESULTS)/6_final.odb
 SIGNOFF_STEPS := signoff-run scan-shift xprop layout-check clock-check-slow clock-check-fast floorplan-check-final
 
-signoff: finish
+signoff: eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -75,13 +89,13 @@ signoff-run:
 	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 8
 
 scan-shift:
-	sh tests/scan/run.sh $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
+	sh tests/scan/run.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt
 
 layout-check:
-	ROP_ODB=$(FINAL) ROP_DEF=$(RESULTS)/6_final.def openroad -no_init -exit -threads 4 scripts/check_layout.tcl
+	ROP_ODB=$(FINAL) ROP_DEF=$(ECO_RESULTS)/6_final.def openroad -no_init -exit -threads 4 scripts/check_layout.tcl
 
 clock-check-slow clock-check-fast: clock-check-%:
-	ROP_CORNER=$* ROP_ODB=$(FINAL) ROP_SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit -threads 4 scripts/check_clock.tcl
+	ROP_CORNER=$* ROP_ODB=$(FINAL) ROP_SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -exit -threads 4 scripts/check_clock.tcl
 
 # The floorplan targets are those of the placed design, so the final run's legalized placement is judged.
 floorplan-check-final:

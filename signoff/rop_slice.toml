@@ -6,8 +6,8 @@ related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/rop_slice/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rop_slice/base/6_final.odb"
-gds = "build/flow/results/asap7/rop_slice/base/6_final.gds"
+odb = "build/flow/results/asap7/rop_slice/eco/6_final.odb"
+gds = "build/flow/results/asap7/rop_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"
