@@ -33,8 +33,9 @@ report_check_types -max_slew -max_capacitance -violators
 set before [net_signatures]
 
 # repair
-# Timing repair after global routing can leave a net over the slew limit, and nothing repairs the design
-# after it, so the routed database gets one more round.
+# Timing repair after global routing can leave a net over the slew limit or an endpoint a few picoseconds
+# short on extracted parasitics, and nothing repairs the design after it, so the routed database gets one
+# more round.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -138,6 +139,11 @@ foreach net_name $split_nets {
 }
 utl::info FLW 504 "$buffers wide nets split"
 repair_design_helper
+
+# timing on extracted parasitics
+# The flow's last repair saw global-route parasitics, and extraction moved a few endpoints past zero.
+repair_timing_helper -setup
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 check_placement -verbose
 

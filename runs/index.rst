@@ -19,6 +19,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `place-202`_               global placement     -28.2     -335.7     -17.3     56.2      n/a  13,319.3    a65590e+
 `place-186`_               detailed placement   +85.1     0          -18.6     57.4      n/a  11,515.0    8166843
 `trial`_                   global route         -5.5      -130.2     met       0         n/a  11,442.7    7c702c5
+`run1`_                    GDS, sign-off        +19.2     0          +4.1      0         0    11,442.7    e4d6f73
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -27,3 +28,4 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _place-202: placement.rst
 .. _place-186: placement.rst
 .. _trial: trial.rst
+.. _run1: run1.rst
