@@ -58,7 +58,8 @@ clean-flow:
 
 # ECO on the routed database
 # The base run's routed database is repaired once more in a variant of its own, which then gets its final
-# report and GDS. The script's last message shows that it ran to the end.
+# report and GDS. The script's last message shows that it ran to the end. The ECO with new cells and rerouting
+# (flow/eco_reroute.tcl) is not in the chain, because its detailed routing stopped with open nets.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/eco
 ECO_LOG := $(FLOW_WORK)/logs/asap7/rop_slice/eco/6_0_eco.log
 
@@ -69,6 +70,9 @@ eco:
 	rm -f $(ECO_LOG)
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	@grep -q "FLW-0502" $(ECO_LOG) || { echo "eco: the script did not finish, see $(ECO_LOG)"; exit 1; }
+	RESULTS_DIR=$(ECO_RESULTS) openroad -no_init -exit -threads 4 -db $(ECO_RESULTS)/6_1_fill.odb flow/eco_apply.tcl > $(ECO_LOG:.log=_apply.log) 2>&1 \
+	  || { cat $(ECO_LOG:.log=_apply.log); exit 1; }
+	@grep -q "FLW-0508" $(ECO_LOG:.log=_apply.log) || { echo "eco: the swaps were not applied"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # sign-off of the layout
@@ -87,7 +91,7 @@ signoff: eco
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 8
+	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 8 --record
 
 scan-shift:
 	sh tests/scan/run.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt

@@ -13,7 +13,50 @@ with their table in `runs/index.rst`.
 
 ## Status
 
-RESULTS_PLACEHOLDER
+The figures below come from the run of the frozen RTL at commit 4550c77 with the flow of the commit that
+adds this table (record `runs/run3.rst`). The RTL was frozen at e4d6f73; the one change since, packed job
+records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | SETUP_SS | sign-off slack |
+| hold at FF | slack at least 0 | HOLD_FF | sign-off slack |
+| cells | at most 104,000 | 92,067 synthesized | sign-off size |
+| throughput | at least 0.99 of peak | 1.00 (500 pixels a kilocycle at 4 lanes) | sign-off bench, goals |
+| die aspect | at most 1.2 | 1.104 (192.024 x 173.88 um) | sign-off goals |
+| IR drop | at most 3% | IR_DROP | sign-off ir |
+| power at TT, workload | reported | POWER | sign-off power |
+| slew | at most 0.32 ns | SLEW | sign-off electrical |
+| DRC | clean | DRC | sign-off drc |
+| RTL against netlist | proved | RTL_CHECK | sign-off rtl |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 99.5% lines, 98.2% branches | sign-off coverage |
+| SLVT share | at most 25% of cells | 12.9% | `scripts/check_layout.tcl` |
+| signal layers | M1 to M7 | M1 to M7 | `scripts/check_layout.tcl` |
+| utilization of the free area | 48% | 47.9% | `scripts/check_floorplan.tcl` |
+| pin sides, macro orientation, keep-outs, channels | as planned | all pass | `scripts/check_floorplan.tcl` |
+| scan chains | 8, equal within one flop | 1,611 and 1,612 | `scripts/check_floorplan.tcl` |
+| scan shift | every chain shifts intact | SCAN | `tests/scan/run.sh` |
+| no unknown control output after reset | pass | 8 of 8 outputs | `tests/xprop/run.sh` |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 55.7 ps SS, 62.6 ps FF | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 398.0 ps SS, 246.8 ps FF | `scripts/check_clock.tcl` |
+| `cfg_clk` against `core_clk` | 30 ps SS, 20 ps FF | 16.5 ps SS, 5.9 ps FF | `scripts/check_clock.tcl` |
+| dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
+
+Closed:
+
+- Specification, interface and review table; protocol models; reference model with its exact check; RTL at
+  full size with `LANES` 4 (3 and 5 also pass the bench); testbench of twelve runs; constraints for `func` and
+  `shift`; CI.
+- Scan: eight chains stitched by placement with one lockup latch, and the scan shift simulation.
+- Clock tree with `cfg_clk` aligned by root delay and timing repaired on the re-read constraints.
+- Routing with no overflow and no router DRC; GDS; a whole sign-off run (`runs/run3.rst`).
+- RTL freeze, the outline at freeze, and coverage and mutants in CI.
+
+Open:
+
+OPEN_ITEMS
+
 
 ## Repository
 
