@@ -6,7 +6,8 @@ placement, propagated clocks after the tree, global-route parasitics at global r
 parasitics after detailed routing. WNS is the worst setup slack at the slow corner (positive when met) and
 hold the worst hold slack at the fast corner. Area is the synthesized standard-cell area, without the SRAMs.
 Overflow is the global placer's routing overflow (``GPL-0041``) up to placement and the global router's
-after it. DRC is the detailed router's count.
+after it. DRC is the detailed router's count. For the runs that reached sign-off, WNS and hold are
+sign-off's own.
 The commit is the one the RTL was taken from (a plus sign marks RTL files that were changed in the working tree
 at the time), with the flow files as they were then.
 
@@ -20,6 +21,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `place-186`_               detailed placement   +85.1     0          -18.6     57.4      n/a  11,515.0    8166843
 `trial`_                   global route         -5.5      -130.2     met       0         n/a  11,442.7    7c702c5
 `run1`_                    GDS, sign-off        +19.2     0          +4.1      0         0    11,442.7    e4d6f73
+`run3`_                    ECO, sign-off        +8.6      0          +1.9      0         0    11,415.8    4550c77
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -29,3 +31,4 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _place-186: placement.rst
 .. _trial: trial.rst
 .. _run1: run1.rst
+.. _run3: run3.rst

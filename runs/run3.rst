@@ -2,8 +2,9 @@ Whole run on the frozen outline
 ===============================
 
 The RTL of commit 4550c77 (the frozen RTL with packed job records) was taken from synthesis to GDS on the
-frozen outline with the flow of commit ea4561a, on eight threads, and the whole sign-off command was run on
-the base variant with ``--record``. Its stages up to global routing shared the machine with the detailed
+frozen outline with the flow of commit ea4561a, on eight threads. The ECO stage of commit ab1af0f then swapped
+cells to SLVT on the routed database, and the whole sign-off command was run on the ECO variant with
+``--record``. Its stages up to global routing shared the machine with the detailed
 routing of an earlier run, so their times are longer than the machine needs: 2.5 minutes for synthesis,
 1.5 for the floorplan and grid, 11 for placement, 9 for the tree, 10 for global routing, then 41 for detailed
 routing and 4.5 for fill, GDS and the final report.
@@ -57,17 +58,26 @@ segmentation fault after open connections on repaired nets::
    [INFO FLW-0501] 101 nets lost their wires to the repair
    Error: checkConnectivity break, net scan_out[0]
 
-So sign-off read the base variant, with the slew and the few picoseconds of setup and hold that the ECO was
-meant to remove. The cause of the open nets was not found in this session.
+The cause of the open nets was not found. A sign-off run of the base variant then missed setup by 0.17 ps at
+one endpoint (``quad_valid`` to ``intake/port_quad_color[280]``), with hold met, and failed on slew.
+
+The ECO in the chain is therefore a threshold-voltage swap (``flow/eco.tcl`` and ``flow/eco_apply.tcl``).
+It extracts the routed database, swaps every LVT cell on a path within 5 ps of its setup requirement to its
+SLVT twin, and applies the list to the routed database as it was, because extraction reorders the wires of
+the session's own database (a first try wrote that database and lost 88% of the wire segments of its DEF,
+which the signal-layer count showed before sign-off read it). 36 cells were swapped, and the flow's final
+report went from -4.81 ps to +8.60 ps of setup.
 
 Own checks
 ----------
 
+The figures are those of the ECO variant.
+
 ==============================  ================================================  ===========
 check                           result                                            target
 ==============================  ================================================  ===========
-scan shift, 8 chains            SCAN_RESULT                                       pass
-SLVT share                      12,767 of 99,209 cells, 12.9%                      at most 25%
+scan shift, 8 chains            ``SCAN PASS``, wrong length fails as it must                                       pass
+SLVT share                      12,803 of 99,209 cells, 12.9%                      at most 25%
 signal layers                   M1 to M7 only                                      M1 to M7
 floorplan, placed               9 of 9 items                                       all
 ``core_clk`` skew, SS           55.7 ps                                            60 ps
@@ -81,4 +91,34 @@ trees, FF                       5.9 ps                                          
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run`` on the ECO variant gave ``SIGNOFF FAIL`` with 27 checks passed and electrical failed, which
+``signoff/pending`` lists, so the verdict with the pending list is ``SIGNOFF OPEN``. The rtl check passed all
+seven items with the packed records. The deck ran on 72 of the 360 windows and found no violation of a rule
+that stock blocks keep, so the M6 and M7 straps cured ``M6.W.2`` and ``V7.M7.EN.1``::
+
+   slack setup/func/SS pass 0.008597 ns (at least 0), issue/front0[0]$_SDFF_PN0_/QN to issue/fill_stage_data[64]$_DFFE_PP_/D
+   slack hold/func/FF pass 0.001921 ns (at least 0), lanes[2].lane/fma/f3_magnitude[25]$_DFF_P_/QN to lanes[3].lane/fma/f3_magnitude[14]$_DFF_P_/SI
+   ir drop/VSS pass 2.334 % (at most 3), 16.3 mV at clkbuf_6_22_0_core_clk_regs (28.296, 133.38)
+   power total pass 69.89 mW on the run test=workload,seed=1, mode func, corner TT
+   fail slew/func/SS: 99 pins over; worst operand_net/_14035_/A 0.5085 ns (at most 0.32)
+
+Worst setup path at SS and worst hold path at FF (``timing/func/*/setup.rpt`` and ``hold.rpt``)::
+
+   Startpoint: issue/front0[0]$_SDFF_PN0_
+   Endpoint: issue/fill_stage_data[64]$_DFFE_PP_
+                                           1.3831   data arrival time
+                                -0.0300    1.3845   clock uncertainty
+                                 0.0256    1.4102   clock reconvergence pessimism
+                                           1.3917   data required time
+
+   Startpoint: lanes[2].lane/fma/f3_magnitude[25]$_DFF_P_
+   Endpoint: lanes[3].lane/fma/f3_magnitude[14]$_DFF_P_ (SI)
+                                           0.2406   data arrival time
+                                           0.2386   data required time
+
+Mutants caught 30 of 30 and 18 of 20 in control, coverage reached 99.5% of lines and 98.2% of branches, and
+gatesim passed all twelve runs on both netlists. The figures were recorded in ``runs/signoff.csv``.
+
+Not checked: the deck ran on a fifth of the windows, as the command draws them; the GDS of the rerouting ECO
+was never made; ``make signoff`` was not run as one command from a clean checkout, but as its stages in
+order on this checkout.

@@ -13,22 +13,24 @@ with their table in `runs/index.rst`.
 
 ## Status
 
-The figures below come from the run of the frozen RTL at commit 4550c77 with the flow of the commit that
-adds this table (record `runs/run3.rst`). The RTL was frozen at e4d6f73; the one change since, packed job
+The figures below come from the run of the frozen RTL at commit 4550c77 with the flow and ECO of commit
+ab1af0f (record `runs/run3.rst`). The whole `signoff run` gave `SIGNOFF FAIL` with 27 checks passed and
+electrical failed; with the electrical row of `signoff/pending`, the verdict is `SIGNOFF OPEN`, so the block
+is not signed off. The RTL was frozen at e4d6f73; the one change since, packed job
 records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | SETUP_SS | sign-off slack |
-| hold at FF | slack at least 0 | HOLD_FF | sign-off slack |
-| cells | at most 104,000 | 92,067 synthesized | sign-off size |
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +8.6 ps (+4.29 ns in `shift`) | sign-off slack |
+| hold at FF | slack at least 0 | +1.9 ps | sign-off slack |
+| cells | at most 104,000 | 92,059 synthesized, 84,606 logic | sign-off size |
 | throughput | at least 0.99 of peak | 1.00 (500 pixels a kilocycle at 4 lanes) | sign-off bench, goals |
 | die aspect | at most 1.2 | 1.104 (192.024 x 173.88 um) | sign-off goals |
-| IR drop | at most 3% | IR_DROP | sign-off ir |
-| power at TT, workload | reported | POWER | sign-off power |
-| slew | at most 0.32 ns | SLEW | sign-off electrical |
-| DRC | clean | DRC | sign-off drc |
-| RTL against netlist | proved | RTL_CHECK | sign-off rtl |
+| IR drop | at most 3% | 1.74% VDD, 2.33% VSS | sign-off ir |
+| power at TT, workload | reported | 69.9 mW | sign-off power |
+| slew | at most 0.32 ns | 99 pins over at SS, up to 0.5085 ns (open) | sign-off electrical |
+| no violation of a judged rule in 72 of 360 windows | clean | no violation of a judged rule in 72 of 360 windows | sign-off drc |
+| RTL against netlist | proved | 7 of 7 items | sign-off rtl |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 99.5% lines, 98.2% branches | sign-off coverage |
 | SLVT share | at most 25% of cells | 12.9% | `scripts/check_layout.tcl` |
@@ -36,7 +38,7 @@ records in `rop_issue`, was made for the sign-off rtl check and is named in its 
 | utilization of the free area | 48% | 47.9% | `scripts/check_floorplan.tcl` |
 | pin sides, macro orientation, keep-outs, channels | as planned | all pass | `scripts/check_floorplan.tcl` |
 | scan chains | 8, equal within one flop | 1,611 and 1,612 | `scripts/check_floorplan.tcl` |
-| scan shift | every chain shifts intact | SCAN | `tests/scan/run.sh` |
+| scan shift | every chain shifts intact | pass, and a wrong length fails | `tests/scan/run.sh` |
 | no unknown control output after reset | pass | 8 of 8 outputs | `tests/xprop/run.sh` |
 | `core_clk` skew | 60 ps SS, 40 ps FF | 55.7 ps SS, 62.6 ps FF | `scripts/check_clock.tcl` |
 | `core_clk` insertion | 400 ps SS, 250 ps FF | 398.0 ps SS, 246.8 ps FF | `scripts/check_clock.tcl` |
@@ -50,12 +52,21 @@ Closed:
   `shift`; CI.
 - Scan: eight chains stitched by placement with one lockup latch, and the scan shift simulation.
 - Clock tree with `cfg_clk` aligned by root delay and timing repaired on the re-read constraints.
-- Routing with no overflow and no router DRC; GDS; a whole sign-off run (`runs/run3.rst`).
+- Routing with no overflow and no router no violation of a judged rule in 72 of 360 windows; GDS; a whole sign-off run (`runs/run3.rst`).
 - RTL freeze, the outline at freeze, and coverage and mutants in CI.
 
 Open:
 
-OPEN_ITEMS
+- Slew: one inverter of a tie cell in `rop_operand_net` drives 36 loads at 0.51 ns against 0.32 ns, and 10
+  pins reach 0.324 ns at FF (`signoff/pending`). The rerouting ECO (`flow/eco_reroute.tcl`) that replaces
+  such drivers with tie cells stopped in detailed routing with open nets, and is outside the chain.
+- `core_clk` skew at FF is 62.6 ps against the specification's 40 ps. The long branch wires of the lane trees
+  balance at SS and not at FF (`runs/run1.rst`).
+- `make signoff` was run as its stages in order on this checkout, not as one command from a clean checkout.
+- The deck of the sign-off command runs on 72 of the 360 windows that it draws.
+- Bench weaknesses and mutant survivors are listed in `tb/pending`: issue timing is checked only as
+  throughput, and two control mutants cannot be reached with `test_mode` held at 0 or at four lanes.
+- The Murphi models run outside CI (`make model`).
 
 
 ## Repository
