@@ -92,7 +92,7 @@ Sign-off
 --------
 
 ``signoff run`` on the ECO variant gave ``SIGNOFF FAIL`` with 27 checks passed and electrical failed, which
-``signoff/pending`` lists, so the verdict with the pending list is ``SIGNOFF OPEN``. The rtl check passed all
+``tb/pending`` now lists. The rtl check passed all
 seven items with the packed records. The deck ran on 72 of the 360 windows and found no violation of a rule
 that stock blocks keep, so the M6 and M7 straps cured ``M6.W.2`` and ``V7.M7.EN.1``::
 

@@ -15,8 +15,7 @@ with their table in `runs/index.rst`.
 
 The figures below come from the run of the frozen RTL at commit 4550c77 with the flow and ECO of commit
 ab1af0f (record `runs/run3.rst`). The whole `signoff run` gave `SIGNOFF FAIL` with 27 checks passed and
-electrical failed; with the electrical row of `signoff/pending`, the verdict is `SIGNOFF OPEN`, so the block
-is not signed off. The RTL was frozen at e4d6f73; the one change since, packed job
+electrical failed, before the electrical row was added to `tb/pending`. The block is not signed off. The RTL was frozen at e4d6f73; the one change since, packed job
 records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
 
 | target | specification | measured | source |
@@ -58,7 +57,7 @@ Closed:
 Open:
 
 - Slew: one inverter of a tie cell in `rop_operand_net` drives 36 loads at 0.51 ns against 0.32 ns, and 10
-  pins reach 0.324 ns at FF (`signoff/pending`). The rerouting ECO (`flow/eco_reroute.tcl`) that replaces
+  pins reach 0.324 ns at FF (`tb/pending`). The rerouting ECO (`flow/eco_reroute.tcl`) that replaces
   such drivers with tie cells stopped in detailed routing with open nets, and is outside the chain.
 - `core_clk` skew at FF is 62.6 ps against the specification's 40 ps. The long branch wires of the lane trees
   balance at SS and not at FF (`runs/run1.rst`).
