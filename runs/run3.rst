@@ -91,8 +91,10 @@ trees, FF                       5.9 ps                                          
 Sign-off
 --------
 
-``signoff run`` on the ECO variant gave ``SIGNOFF FAIL`` with 27 checks passed and electrical failed, which
-``tb/pending`` now lists. The rtl check passed all
+``signoff run`` on the ECO variant with ``--record`` gave ``SIGNOFF FAIL`` with 27 checks passed and
+electrical failed. With the electrical row in ``tb/pending``, a second whole run on the same database gave
+``SIGNOFF OPEN rop_slice (not signed off): 28 passed; open: electrical``, its record check within 2% of
+``runs/signoff.csv``. The rtl check passed all
 seven items with the packed records. The deck ran on 72 of the 360 windows and found no violation of a rule
 that stock blocks keep, so the M6 and M7 straps cured ``M6.W.2`` and ``V7.M7.EN.1``::
 
