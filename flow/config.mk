@@ -49,8 +49,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/after_floorplan.tcl
 
 # scan
 # Flops are swapped for scan flops on the floorplan and stitched into chains once the first placement gives
-# their locations. scan_en is left free in the flow, so that the shift paths get hold repair too.
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# their locations. scan_en is left free in the flow, so that the shift paths get hold repair too. The same hook
+# first turns inverters and buffers of constants into tie cells at their loads (flow/constant_drivers.tcl).
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_netlist.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export ROP_SCAN_EN_FREE = 1
 
