@@ -63,8 +63,9 @@ clean-flow:
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/eco
 ECO_LOG := $(FLOW_WORK)/logs/asap7/rop_slice/eco/6_0_eco.log
 
+# The flow writes the filled database's constraints as a target of their own, so both are asked for.
 eco:
-	$(ORFS) $(RESULTS)/6_1_fill.odb
+	$(ORFS) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	rm -f $(ECO_LOG)
