@@ -8,9 +8,25 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+# Read once without a corner, the parasitics left hold at FF about 5 ps off sign-off's, so each corner reads them.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+}
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay min -format full_clock_expanded
+
+# Flops, latches, clock gates and clock buffers keep their threshold voltage, as the specification asks: an
+# instance with a pin on a clock net is never swapped.
+proc on_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # threshold voltage swaps
 # An LVT cell on a path within 5 ps of its setup requirement becomes its SLVT twin. The twin has the same
@@ -25,11 +41,11 @@ for {set round 0} {$round < 4} {incr round} {
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
       set cell [get_name [$inst cell]]
-      if {![regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_SL} twin] || [string match SDF* $cell]} {
+      if {![regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_SL} twin] || [string match SDF* $cell] || [on_clock $inst]} {
         continue
       }
       if {[llength [get_lib_cells -quiet */$twin]]} {
-        replace_cell [get_full_name $inst] $twin
+        replace_cell $inst $twin
         lappend swaps [list [get_full_name $inst] $twin]
         incr swapped
       }
@@ -42,6 +58,37 @@ for {set round 0} {$round < 4} {incr round} {
 utl::info FLW 505 "$swapped cells swapped to SLVT"
 report_worst_slack -max
 report_worst_slack -min
+
+# hold swaps
+# A buffer or inverter on a path within 1 ps of its hold requirement becomes its RVT twin, which is slower and
+# has the same footprint, where its own setup slack is at least 50 ps. The RVT buffers and inverters are the
+# library that the constraints' port driver comes from.
+set slowed 0
+for {set round 0} {$round < 4} {incr round} {
+  set before $slowed
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      set cell [get_name [$inst cell]]
+      if {![regexp {^(BUF|INV|HB)} $cell] || ![regsub {_ASAP7_75t_(L|SL)$} $cell {_ASAP7_75t_R} twin] || [on_clock $inst]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < 50 || ![llength [get_lib_cells -quiet */$twin]]} {
+        continue
+      }
+      replace_cell $inst $twin
+      lappend swaps [list [get_full_name $inst] $twin]
+      incr slowed
+    }
+  }
+  if {$slowed == $before} {
+    break
+  }
+}
+utl::info FLW 509 "$slowed buffers or inverters swapped to RVT"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -format full_clock_expanded
 
 set list_file [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 foreach swap $swaps {
