@@ -46,7 +46,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
       if {[llength [get_lib_cells -quiet */$twin]]} {
         replace_cell $inst $twin
-        lappend swaps [list [get_full_name $inst] $twin]
+        lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $twin]
         incr swapped
       }
     }
@@ -77,7 +77,7 @@ for {set round 0} {$round < 4} {incr round} {
         continue
       }
       replace_cell $inst $twin
-      lappend swaps [list [get_full_name $inst] $twin]
+      lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $twin]
       incr slowed
     }
   }
