@@ -13,35 +13,39 @@ with their table in `runs/index.rst`.
 
 ## Status
 
-The figures below come from the run of the frozen RTL at commit 4550c77 with the flow and ECO of commit
-ab1af0f (record `runs/run3.rst`). The whole `signoff run` gave `SIGNOFF OPEN`: 28 checks passed, record included,
-and electrical failed, which `tb/pending` lists. The block is not signed off. The RTL was frozen at e4d6f73; the one change since, packed job
-records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
+The figures below come from the run of the frozen RTL at commit 4550c77 with the flow of commit 2f8a8a0 and
+the ECO stage of commit ba78cab (record `runs/run4.rst`), built from a clean checkout. That run's whole
+`signoff run` gave `SIGNOFF FAIL` with 26 checks passed, failed only by the electrical row that `tb/pending`
+still held: with the constant drivers turned into tie cells, nothing failed under it any more, and sign-off
+fails such a row. The row was removed (commit dd2306e), and the electrical check run alone on the same layout
+then passed (13 of 13 items). A whole sign-off run on the same layout after the removal had not finished
+when these figures were written. The block is not signed off. The RTL was frozen at e4d6f73; the one change
+since, packed job records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +8.6 ps (+4.29 ns in `shift`) | sign-off slack |
-| hold at FF | slack at least 0 | +1.9 ps | sign-off slack |
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +6.35 ps (+4.31 ns in `shift`) | sign-off slack |
+| hold at FF | slack at least 0 | +5.2 ps | sign-off slack |
 | cells | at most 104,000 | 92,059 synthesized, 84,606 logic | sign-off size |
 | throughput | at least 0.99 of peak | 1.00 (500 pixels a kilocycle at 4 lanes) | sign-off bench, goals |
 | die aspect | at most 1.2 | 1.104 (192.024 x 173.88 um) | sign-off goals |
-| IR drop | at most 3% | 1.74% VDD, 2.33% VSS | sign-off ir |
-| power at TT, workload | reported | 69.9 mW | sign-off power |
-| slew | at most 0.32 ns | 99 pins over at SS, up to 0.5085 ns (open) | sign-off electrical |
-| no violation of a judged rule in 72 of 360 windows | clean | no violation of a judged rule in 72 of 360 windows | sign-off drc |
+| IR drop | at most 3% | 1.68% VDD, 2.29% VSS | sign-off ir |
+| power at TT, workload | reported | 69.8 mW | sign-off power |
+| slew | at most 0.32 ns | 0 pins over; worst 0.3171 ns at SS, 0.2991 ns at FF | sign-off electrical |
+| layout rules | clean | no violation of a judged rule in the 72 of 360 windows that the deck drew | sign-off drc |
 | RTL against netlist | proved | 7 of 7 items | sign-off rtl |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 99.5% lines, 98.2% branches | sign-off coverage |
-| SLVT share | at most 25% of cells | 12.9% | `scripts/check_layout.tcl` |
+| SLVT share | at most 25% of cells | 13.0% (12,782 of 98,647) | `scripts/check_layout.tcl` |
 | signal layers | M1 to M7 | M1 to M7 | `scripts/check_layout.tcl` |
 | utilization of the free area | 48% | 47.9% | `scripts/check_floorplan.tcl` |
 | pin sides, macro orientation, keep-outs, channels | as planned | all pass | `scripts/check_floorplan.tcl` |
 | scan chains | 8, equal within one flop | 1,611 and 1,612 | `scripts/check_floorplan.tcl` |
 | scan shift | every chain shifts intact | pass, and a wrong length fails | `tests/scan/run.sh` |
 | no unknown control output after reset | pass | 8 of 8 outputs | `tests/xprop/run.sh` |
-| `core_clk` skew | 60 ps SS, 40 ps FF | 55.7 ps SS, 62.6 ps FF | `scripts/check_clock.tcl` |
-| `core_clk` insertion | 400 ps SS, 250 ps FF | 398.0 ps SS, 246.8 ps FF | `scripts/check_clock.tcl` |
-| `cfg_clk` against `core_clk` | 30 ps SS, 20 ps FF | 16.5 ps SS, 5.9 ps FF | `scripts/check_clock.tcl` |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 51.9 ps SS, 45.3 ps FF (open) | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 391.6 ps SS, 233.2 ps FF | `scripts/check_clock.tcl` |
+| `cfg_clk` against `core_clk` | 30 ps SS, 20 ps FF | 26.9 ps SS, 10.6 ps FF | `scripts/check_clock.tcl` |
 | dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
 
 Closed:
@@ -51,18 +55,25 @@ Closed:
   `shift`; CI.
 - Scan: eight chains stitched by placement with one lockup latch, and the scan shift simulation.
 - Clock tree with `cfg_clk` aligned by root delay and timing repaired on the re-read constraints.
-- Routing with no overflow and no router no violation of a judged rule in 72 of 360 windows; GDS; a whole sign-off run (`runs/run3.rst`).
+- Routing with no overflow and no violation left by the router; GDS; whole sign-off runs (`runs/run3.rst`,
+  `runs/run4.rst`).
+- Slew: inverters and buffers of constants become tie cells at their loads on the floorplan
+  (`flow/constant_drivers.tcl`), and sign-off finds no slew, capacitance or fanout violation.
 - RTL freeze, the outline at freeze, and coverage and mutants in CI.
 
 Open:
 
-- Slew: one inverter of a tie cell in `rop_operand_net` drives 36 loads at 0.51 ns against 0.32 ns, and 10
-  pins reach 0.324 ns at FF (`tb/pending`). The rerouting ECO (`flow/eco_reroute.tcl`) that replaces
-  such drivers with tie cells stopped in detailed routing with open nets, and is outside the chain.
-- `core_clk` skew at FF is 62.6 ps against the specification's 40 ps. The long branch wires of the lane trees
-  balance at SS and not at FF (`runs/run1.rst`).
-- `make signoff` was run as its stages in order on this checkout, not as one command from a clean checkout.
-- The deck of the sign-off command runs on 72 of the 360 windows that it draws.
+- `core_clk` skew at FF is 45.3 ps against the specification's 40 ps. The SRAM clock pins come early at FF
+  behind their `ICGx1` bank gates, and the latest flops sit up to 35 ps of wire behind their leaf buffers
+  (`runs/run4.rst`). A larger bank gate moved the SRAM pins into the flops' range in a trial tree, and was not
+  taken: it needs an RTL change.
+- `make signoff` has run from a clean checkout through every stage, but stopped twice in the ECO stage and
+  was restarted there after each fix (`runs/run4.rst`); it has not yet run as one uninterrupted command.
+- Detailed routing took 115 minutes in that run, against 41 in the run before; the cause was not
+  established.
+- The hold swap of the ECO stage found nothing to do in that run and has not been seen to act.
+- The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 16 of 40,731 compare
+  points of the rtl check rest on random simulation, not on proof.
 - Bench weaknesses and mutant survivors are listed in `tb/pending`: issue timing is checked only as
   throughput, and two control mutants cannot be reached with `test_mode` held at 0 or at four lanes.
 - The Murphi models run outside CI (`make model`).
