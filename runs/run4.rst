@@ -114,8 +114,11 @@ Sign-off
    fail pending/*: nothing fails under the pending row rop_slice:electrical: remove the row
 
 Every other item of electrical passed, in both modes at SS, TT and FF. With the row removed (commit
-dd2306e), ``signoff run --only electrical`` on the same layout passed 13 of 13 items. A whole sign-off run on the same layout
-after the removal had not finished when this record was written.
+dd2306e), ``signoff run --only electrical`` on the same layout passed 13 of 13 items. A whole ``signoff run --record`` on the same
+layout, from a clone of that commit, then gave::
+
+   SIGNOFF PASS rop_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 The figures of the recorded run are in ``runs/signoff.csv``::
 
    slack setup/func/SS pass 0.00635 ns (at least 0), lanes[2].lane/operand_fp16$_DFF_P_/QN to lanes[2].lane/fma/f1_sum[26]$_DFF_P_/D

@@ -18,8 +18,9 @@ the ECO stage of commit ba78cab (record `runs/run4.rst`), built from a clean che
 `signoff run` gave `SIGNOFF FAIL` with 26 checks passed, failed only by the electrical row that `tb/pending`
 still held: with the constant drivers turned into tie cells, nothing failed under it any more, and sign-off
 fails such a row. The row was removed (commit dd2306e), and the electrical check run alone on the same layout
-then passed (13 of 13 items). A whole sign-off run on the same layout after the removal had not finished
-when these figures were written. The block is not signed off. The RTL was frozen at e4d6f73; the one change
+then passed (13 of 13 items), and a whole `signoff run --record` on the same layout after the removal gave
+`SIGNOFF PASS rop_slice: 27 passed`. The sign-off command signs the block off; the project's own FF skew
+target and the one-command run from a clean checkout are still open (below). The RTL was frozen at e4d6f73; the one change
 since, packed job records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
 
 | target | specification | measured | source |
@@ -56,7 +57,7 @@ Closed:
 - Scan: eight chains stitched by placement with one lockup latch, and the scan shift simulation.
 - Clock tree with `cfg_clk` aligned by root delay and timing repaired on the re-read constraints.
 - Routing with no overflow and no violation left by the router; GDS; whole sign-off runs (`runs/run3.rst`,
-  `runs/run4.rst`).
+  `runs/run4.rst`), the last with `SIGNOFF PASS`, 27 checks passed.
 - Slew: inverters and buffers of constants become tie cells at their loads on the floorplan
   (`flow/constant_drivers.tcl`), and sign-off finds no slew, capacitance or fanout violation.
 - RTL freeze, the outline at freeze, and coverage and mutants in CI.
