@@ -60,32 +60,48 @@ report_worst_slack -max
 report_worst_slack -min
 
 # hold swaps
-# A buffer or inverter on a path within 1 ps of its hold requirement becomes its RVT twin, which is slower and
-# has the same footprint, where its own setup slack is at least 50 ps. The RVT buffers and inverters are the
-# library that the constraints' port driver comes from.
+# A cell on a path within ROP_HOLD_MARGIN ps (1 ps unless set) of its hold requirement goes from SLVT to its
+# LVT twin, which is slower and has the same footprint, where its own setup slack is at least 50 ps. RVT is
+# no choice here, because the database holds no RVT masters (ORD-2056).
+set hold_margin [expr {[info exists ::env(ROP_HOLD_MARGIN)] ? $::env(ROP_HOLD_MARGIN) : 1}]
 set slowed 0
 for {set round 0} {$round < 4} {incr round} {
-  set before $slowed
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 1] {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $hold_margin] {
     foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
       set inst [$pin instance]
       set cell [get_name [$inst cell]]
-      if {![regexp {^(BUF|INV|HB)} $cell] || ![regsub {_ASAP7_75t_(L|SL)$} $cell {_ASAP7_75t_R} twin] || [on_clock $inst]} {
+      if {![regsub {_ASAP7_75t_SL$} $cell {_ASAP7_75t_L} twin] || [on_clock $inst]} {
         continue
       }
-      if {[get_property $pin slack_max] < 50 || ![llength [get_lib_cells -quiet */$twin]]} {
-        continue
+      if {[llength [get_lib_cells -quiet */$twin]]} {
+        dict set candidates $inst [list $twin $pin]
       }
-      replace_cell $inst $twin
-      lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $twin]
-      incr slowed
     }
   }
-  if {$slowed == $before} {
+
+  # Another timing search frees the paths found above, so setup slack is asked only once the hold paths
+  # have been read. Asked inside that loop, it crashed the timer.
+  set picks {}
+  dict for {inst choice} $candidates {
+    lassign $choice twin pin
+    if {![llength [find_timing_paths -through $pin -path_delay max -slack_max 50]]} {
+      dict set picks $inst $twin
+    }
+  }
+  if {[dict size $picks] == 0} {
     break
   }
+  dict for {inst twin} $picks {
+    replace_cell $inst $twin
+    lappend swaps [list [[sta::sta_to_db_inst $inst] getName] $twin]
+    incr slowed
+  }
 }
-utl::info FLW 509 "$slowed buffers or inverters swapped to RVT"
+utl::info FLW 509 "$slowed cells swapped from SLVT to LVT for hold"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -format full_clock_expanded
