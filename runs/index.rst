@@ -23,6 +23,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `run1`_                    GDS, sign-off        +19.2     0          +4.1      0         0    11,442.7    e4d6f73
 `run3`_                    ECO, sign-off        +8.6      0          +1.9      0         0    11,415.8    4550c77
 `run4`_                    clean, sign-off      +6.4      0          +5.2      0         0    11,415.8    4550c77
+`clock-trials`_            tree, global route   +10.3     n/a        +12.7     n/a       n/a  11,415.8    4550c77
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -34,3 +35,4 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _run1: run1.rst
 .. _run3: run3.rst
 .. _run4: run4.rst
+.. _clock-trials: clock.rst

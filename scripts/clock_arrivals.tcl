@@ -2,7 +2,7 @@
 # A report, not a check: the rising-edge arrival at every pin of every clock net at one corner, one line a
 # pin: net, driver pin, pin, master, in or out, arrival in ps, x and y of the cell in um. Two such files, one
 # a corner, are compared by scripts/clock_stages.py.
-# ROP_CORNER is slow or fast, ROP_ODB names the database, ROP_SPEF its parasitics or "placement", and
+# ROP_CORNER is slow or fast, ROP_ODB names the database, ROP_SPEF its parasitics, "placement" or "global", and
 # ROP_OUT the file to write.
 foreach name {ROP_CORNER ROP_ODB ROP_SPEF ROP_OUT} {
   if {![info exists ::env($name)]} {
@@ -26,7 +26,18 @@ foreach view $views {
 read_db $::env(ROP_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/rop_slice_func.sdc
-if {$::env(ROP_SPEF) eq "placement"} {
+# "global" routes the database first with the flow's layer settings, which shows the wire delay of the
+# tree's branch nets as routed within a few ps, where placement parasitics do not.
+if {$::env(ROP_SPEF) eq "global"} {
+  set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
+  set ::env(MIN_ROUTING_LAYER) M2
+  set ::env(MAX_ROUTING_LAYER) M7
+  source flow/layer_rc.tcl
+  set_wire_rc -clock -layer M5
+  source flow/global_route.tcl
+  global_route
+  estimate_parasitics -global_routing
+} elseif {$::env(ROP_SPEF) eq "placement"} {
   set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
   source flow/layer_rc.tcl
   set_wire_rc -clock -layer M5

@@ -3,8 +3,9 @@
 python3 scripts/clock_stages.py SS_FILE FF_FILE [SINK ...]
 
 Prints the spread of each sink kind at FF and SS (register, latch and SRAM clock pins of both clocks; the
-clock tree's dummy loads, CKINV cells with no output, are left out), and for each SINK named (or the earliest
-and latest at FF) its path back to the root, stage by stage, with the wire delay in front of each pin.
+clock tree's dummy loads, CKINV cells with no output, are left out), the spread of each branch (the free
+core_clk tree, the lane gates, the bank gates and cfg_clk), and for each SINK named (or the earliest and latest
+at FF) its path back to the root, stage by stage, with the wire delay in front of each pin.
 """
 import sys
 
@@ -57,6 +58,22 @@ def main():
     for kind, values in sorted(kinds.items()):
         print(f"{kind:24s} {len(values):6d} sinks  FF {min(v[0] for v in values):7.1f} to {max(v[0] for v in values):7.1f}"
               f"  SS {min(v[1] for v in values):7.1f} to {max(v[1] for v in values):7.1f}")
+    branches = {}
+    for arrival_ff, arrival_ss, name in sinks:
+        nets = [ss[row[0]]["net"] for row in stages(ss, ff, name)]
+        branch = next((label for label, part in (("lane gates", "lane/gated_clk"), ("bank gates", "bank_clk"),
+                                                  ("cfg_clk", "cfg_clk")) if any(part in net.replace("\\", "") for net in nets)),
+                      "free tree")
+        branches.setdefault(branch, []).append((arrival_ff, arrival_ss))
+    for branch, values in sorted(branches.items()):
+        print(f"{branch:24s} {len(values):6d} sinks  FF {min(v[0] for v in values):7.1f} to {max(v[0] for v in values):7.1f}"
+              f"  SS {min(v[1] for v in values):7.1f} to {max(v[1] for v in values):7.1f}")
+    for label, members in (("core_clk", ("free tree", "lane gates", "bank gates")),
+                           ("core_clk registers", ("free tree", "lane gates"))):
+        values = [v for branch in members for v in branches.get(branch, [])]
+        if values:
+            print(f"{label:24s} {len(values):6d} sinks  FF spread {max(v[0] for v in values) - min(v[0] for v in values):5.1f}"
+                  f"  SS spread {max(v[1] for v in values) - min(v[1] for v in values):5.1f}")
     names = sys.argv[3:] or [sinks[0][2], sinks[-1][2]]
     for name in names:
         if name not in ss:
