@@ -841,7 +841,7 @@ Comparing the RTL against the reference model follows the symbolic verification 
    * - core_reset
      - Core reset alone in traffic, asserted at several points within a cycle, register values checked afterwards, a quad and a fill beat in the first cycle their ready is high, and a flush and a slot write issued while the core is in reset
    * - cfg_reset
-     - Configuration reset alone in traffic at several points within a cycle, register values back at reset, a pending command that never acts, and an AXI access in the first cycle after the reset
+     - Configuration reset alone in traffic at several points within a cycle, register values back at reset, a pending command that never acts, and an AXI access in the first cycle after the reset. Then ``test_mode`` is set with ``scan_en`` low, each domain is reset through the bypass and its ports must open within two edges of their clock, registers are written and read back, and a blend is checked through a flush, before both resets return the slice to functional mode.
    * - commands
      - Commands after an odd and an even number of earlier commands with each domain reset in between, the register map, strobes and response codes, and a register read while a command write waits
 

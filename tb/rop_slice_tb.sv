@@ -891,6 +891,13 @@ module rop_slice_tb;
     // reset by the fourth edge after assertion, so the checks keep one edge of margin on each side
     core_port_quiet = checks_on && (core_low_edges >= 5 || (core_high_edges >= 1 && core_high_edges <= 4 && core_last_low >= 5));
     cfg_port_quiet = checks_on && (cfg_low_edges >= 5 || (cfg_high_edges >= 1 && cfg_high_edges <= 4 && cfg_last_low >= 5));
+
+    // in test mode the port flops take the reset pin itself, so a port is quiet from the second edge of a reset
+    // and may open at once after it
+    if (test_mode === 1'b1) begin
+      core_port_quiet = checks_on && core_low_edges >= 2;
+      cfg_port_quiet = checks_on && cfg_low_edges >= 2;
+    end
     if (core_port_quiet && (quad_ready !== 1'b0 || fill_ready !== 1'b0 || evict_valid !== 1'b0))
       error($sformatf("core port active in reset (edge %0d of reset, %0d after release): quad_ready %b fill_ready %b evict_valid %b",
                       core_low_edges, core_high_edges, quad_ready, fill_ready, evict_valid));
@@ -1761,6 +1768,93 @@ module rop_slice_tb;
     end
   endtask
 
+  task automatic expect_register(logic [11:0] addr, logic [31:0] expected, string where);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", where, addr, value, expected));
+  endtask
+
+  // with the synchronizers bypassed the ports open at the first edge of their clock after the pin rises, seen
+  // one core edge later, and one more edge is allowed where the synchronizers take five
+  task automatic release_bypassed(bit core_domain);
+    int limit;
+    int n;
+    if (core_domain)
+      release_core_reset();
+    else
+      release_cfg_reset();
+    limit = core_domain ? 3 : 5;
+    n = 0;
+    while (core_domain ? !(quad_ready === 1'b1 && fill_ready === 1'b1)
+                       : !(axi_awready === 1'b1 && axi_wready === 1'b1 && axi_arready === 1'b1)) begin
+      @(posedge core_clk);
+      n = n + 1;
+      if (n > limit)
+        fatal($sformatf("%s port still closed %0d core cycles after its reset was released in test mode",
+                        core_domain ? "quad and fill" : "AXI", n));
+    end
+  endtask
+
+  // test_mode with scan_en low, resets straight from the pins
+  task automatic test_mode_phase();
+    logic [31:0] base;
+    logic [31:0] ctrl;
+    logic [127:0] konst;
+
+    refill_unknown(KIND_UNIT);
+    tile_barrier();
+    #(skew);
+    test_mode = 1'b1;
+    wait_cycles(8);
+
+    // each domain alone through the bypass
+    assert_core_reset(0.3);
+    wait_cycles(4);
+    release_bypassed(1'b1);
+    assert_cfg_reset(0.5);
+    wait_cycles(6);
+    release_bypassed(1'b0);
+    check_status(3'b000, 3'b111, "after the resets in test mode");
+    expect_register(REG_ID, ID_VALUE, "test mode");
+    expect_register(12'h120, SLOT_CTRL_RESET, "test mode after the cfg reset");
+
+    // registers written and read back
+    base = random_base();
+    program_tile(base, 1'b1);
+    expect_register(REG_TILE_BASE, base, "test mode");
+    expect_register(REG_TILE_FORMAT, 32'h1, "test mode");
+    for (int s = 0; s < 4; s++) begin
+      ctrl = sweep_ctrl(rnd_range(0, 15), s + 8);
+      konst = stimulus.konst(KIND_MIXED);
+      program_slot(s, ctrl, konst);
+      expect_register(12'h100 + 12'(32 * s), ctrl & SLOT_CTRL_MASK, "test mode");
+      for (int c = 0; c < 4; c++)
+        expect_register(12'h110 + 12'(32 * s + 4 * c), konst[32*c +: 32], "test mode");
+    end
+
+    // a blend checked word for word through a flush
+    refill_unknown(KIND_UNIT);
+    for (int i = 0; i < 80; i++)
+      push_quad(rnd_range(0, 2), rnd_range(0, 15), random_qy(), stimulus.mask(), rnd_range(0, 3),
+                stimulus.quad_value(KIND_MIXED));
+    wait_idle();
+    flush_and_check("test mode");
+
+    // leave test mode only once the synchronizers hold both resets
+    assert_cfg_reset(0.4);
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    #(skew);
+    test_mode = 1'b0;
+    wait_cycles(12);
+    release_core_reset();
+    release_cfg_reset();
+    wait_ready_after_reset();
+    expect_register(REG_TILE_BASE, 32'h0, "functional mode after test mode");
+    expect_register(12'h120, SLOT_CTRL_RESET, "functional mode after test mode");
+  endtask
+
   task automatic run_cfg_reset();
     real offsets [] = '{0.0, 0.25, 0.5, 1.3};
     logic [31:0] value;
@@ -1820,6 +1914,8 @@ module rop_slice_tb;
       if (k % 2 == 1)
         flush_and_check($sformatf("after cfg reset %0d", k));
     end
+
+    test_mode_phase();
 
     // a second flush that waits behind a held one is dropped by the reset
     refill_unknown(KIND_UNIT);
