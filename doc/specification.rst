@@ -815,7 +815,8 @@ Testbench
 
 The self-checking testbench is written from this specification and the interface document, not from the RTL.
 It keeps the model tile in acceptance order as seen at the ports, with the slot and tile values that each quad sees by the command ordering rules, and compares every evicted word and address bit for bit.
-It also checks the port protocols.
+It also checks the port protocols, and holds the quad and fill ports to the issue timing of this specification.
+A quad or fill beat may wait at its port only while the schedule given under Pipeline and Hazards and ordering, run cycle by cycle on the accepted stream for either issue parity, keeps the quad buffer or the fill queue full, or while a command, a flush or a reset closes the port.
 Comparing the RTL against the reference model follows the symbolic verification stage of the same methodology (section Symbolic Verification), here by simulation.
 
 .. list-table::

@@ -157,6 +157,11 @@ module rop_slice_tb;
   int          last_quad_words [$];
   int          this_quad_words [$];
 
+  // issue schedule for both issue parities, since the ports do not show which one the logic reset gives
+  rop_schedule schedule [2];
+  int          schedule_quiet = 8;
+  longint      schedule_cycles = 0;
+
   // stimulus settings
   int          evict_percent = 100;
   bit          evict_hold = 1'b0;
@@ -826,6 +831,40 @@ module rop_slice_tb;
     end
   endtask
 
+  // a quad or fill beat may wait at its port only while the issue schedule keeps the quad buffer or the fill
+  // queue full, or while a command, a flush or a reset closes the port, and the check rests for 8 cycles after
+  // each of those because the ports reopen some cycles after the B response of a SLOT or TILE write
+  function automatic void check_issue_timing();
+    bit quad_taken;
+    bit fill_taken;
+    int location;
+
+    if (!checks_on || core_rst_n !== 1'b1 || core_high_edges <= 8 || cfg_rst_n !== 1'b1 || cfg_high_edges <= 4 ||
+        (wr_aw && wr_w) || evict_expect.size() > 0)
+      schedule_quiet = 8;
+    else if (schedule_quiet > 0)
+      schedule_quiet = schedule_quiet - 1;
+
+    if (schedule_quiet == 0) begin
+      schedule_cycles = schedule_cycles + 1;
+      if (quad_valid && quad_ready !== 1'b1 && schedule[0].quad_room && schedule[1].quad_room)
+        error("quad held at the port although the issue schedule has freed a quad buffer entry");
+      if (fill_valid && fill_ready !== 1'b1 && schedule[0].fill_room && schedule[1].fill_room)
+        error("fill beat held at the port although the issue schedule has freed a fill queue entry");
+    end
+
+    quad_taken = quad_valid && quad_ready === 1'b1;
+    fill_taken = fill_valid && fill_ready === 1'b1;
+    location = word_location(tile_fp16, int'(fill_addr));
+    foreach (schedule[i]) begin
+      if (core_rst_n !== 1'b1)
+        schedule[i].clear();
+      else
+        schedule[i].step(cycle, quad_taken, quad_mask, int'(quad_x), int'(quad_y), tile_fp16, !tile_fp16 && quad_y[4],
+                         fill_taken, (location % 256) * 8 + 2 * (location / 256));
+    end
+  endfunction
+
   // port monitor and scoreboard
   always @(posedge core_clk) begin : monitor
     bit cfg_edge;
@@ -1059,6 +1098,7 @@ module rop_slice_tb;
       end
     end
 
+    check_issue_timing();
     cycle = cycle + 1;
   end
 
@@ -1133,6 +1173,9 @@ module rop_slice_tb;
     $display("SUMMARY %s: %0d register writes, %0d reads, %0d core and %0d cfg resets after power-on, fill/quad pairs same cycle %0d, fill first %0d, quad first %0d",
              test_name, writes_done, reads_done, core_resets - 1, cfg_resets - 1, pair_same, pair_fill_first,
              pair_quad_first);
+    $display("SUMMARY %s: issue schedule checked in %0d cycles, quads taken while it was full %0d and %0d, fill beats %0d and %0d (issue parity 0 and 1)",
+             test_name, schedule_cycles, schedule[0].early_quads, schedule[1].early_quads, schedule[0].early_fills,
+             schedule[1].early_fills);
     $display("FIGURE cycles %0d", cycle);
     if (total == 0)
       $display("BENCH PASS");
@@ -2332,6 +2375,8 @@ module rop_slice_tb;
     stimulus = new({32'h9e37_79b9, 32'(seed)} ^ 64'h5851_f42d_4c95_7f2d);
     junk_source = new({32'(seed), 32'h7f4a_7c15});
     tile = new(1'b0, 32'h0);
+    schedule[0] = new(0);
+    schedule[1] = new(1);
     for (int w = 0; w < 1024; w++) begin
       known[w] = 1'b0;
       quad_touched[w] = 1'b0;
