@@ -137,7 +137,7 @@ xprop:
 	bash tests/xprop/run.sh
 
 # The checks of the sources run beside the flow, and every step runs even when an earlier one fails.
-CI_SOURCE_STEPS := sign-lock arith xprop
+CI_SOURCE_STEPS := sign-lock arith xprop model
 CI_LAYOUT_STEPS := ci-place signoff-early floorplan-check
 
 ci:

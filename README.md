@@ -77,7 +77,6 @@ Open:
   points of the rtl check rest on random simulation, not on proof.
 - Bench weaknesses and mutant survivors are listed in `tb/pending`: issue timing is checked only as
   throughput, and two control mutants cannot be reached with `test_mode` held at 0 or at four lanes.
-- The Murphi models run outside CI (`make model`).
 
 
 ## Repository
@@ -104,9 +103,9 @@ The project needs the `signoff` command, which is its sign-off, and OpenROAD wit
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of the lock, design, bench, coverage and mutants, the model's arithmetic check and the four-state simulation, beside the flow through placement, the early sign-off run and the floorplan check |
+| `make ci` | the test command that CI runs: sign-off of the lock, design, bench, coverage and mutants, the model's arithmetic check, the four-state simulation and the Murphi models, beside the flow through placement, the early sign-off run and the floorplan check |
 | `make signoff` | the flow from RTL to GDS, then the whole `signoff run`, the scan shift simulation, the four-state simulation and the own layout, clock and floorplan checks |
-| `make model` | the Murphi models (not in CI) |
+| `make model` | the Murphi models |
 | `make units`, `make fma` | the unit benches |
 
 `build/` holds every result and may be a link to a cache folder.
