@@ -24,6 +24,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `run3`_                    ECO, sign-off        +8.6      0          +1.9      0         0    11,415.8    4550c77
 `run4`_                    clean, sign-off      +6.4      0          +5.2      0         0    11,415.8    4550c77
 `clock-trials`_            tree, global route   +10.3     n/a        +12.7     n/a       n/a  11,415.8    4550c77
+`run5`_                    clean, one command   +6.4      0          +5.2      0         0    11,415.8    4550c77
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -36,3 +37,4 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _run3: run3.rst
 .. _run4: run4.rst
 .. _clock-trials: clock.rst
+.. _run5: run5.rst

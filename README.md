@@ -13,15 +13,14 @@ with their table in `runs/index.rst`.
 
 ## Status
 
-The figures below come from the run of the frozen RTL at commit 4550c77 with the flow of commit 2f8a8a0 and
-the ECO stage of commit ba78cab (record `runs/run4.rst`), built from a clean checkout. That run's whole
-`signoff run` gave `SIGNOFF FAIL` with 26 checks passed, failed only by the electrical row that `tb/pending`
-still held: with the constant drivers turned into tie cells, nothing failed under it any more, and sign-off
-fails such a row. The row was removed (commit dd2306e), and the electrical check run alone on the same layout
-then passed (13 of 13 items), and a whole `signoff run --record` on the same layout after the removal gave
-`SIGNOFF PASS rop_slice: 27 passed`. The sign-off command signs the block off; the project's own FF skew
-target and the one-command run from a clean checkout are still open (below). The RTL was frozen at e4d6f73; the one change
-since, packed job records in `rop_issue`, was made for the sign-off rtl check and is named in its commit.
+The figures below come from one uninterrupted `make signoff` in a clean checkout of commit cf1ff82: the frozen
+RTL of commit 4550c77 on the frozen outline, built from synthesis to GDS, then the whole `signoff run
+--record` and the project's own checks (record `runs/run5.rst`). Sign-off gave `SIGNOFF PASS rop_slice: 27
+passed`, and every figure it wrote equals that of the run before (`runs/run4.rst`). Of the own checks, only
+the `core_clk` skew at FF misses its target (below). The RTL was frozen at e4d6f73; the one change since,
+packed job records in `rop_issue`, was made for the sign-off rtl check and is named in its commit. The
+testbench has grown since cf1ff82 (commits e033e73 and 3c86c3e), and where its figures differ, the table
+gives those of the CI run of commit c766f85 too.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -35,8 +34,8 @@ since, packed job records in `rop_issue`, was made for the sign-off rtl check an
 | slew | at most 0.32 ns | 0 pins over; worst 0.3171 ns at SS, 0.2991 ns at FF | sign-off electrical |
 | layout rules | clean | no violation of a judged rule in the 72 of 360 windows that the deck drew | sign-off drc |
 | RTL against netlist | proved | 7 of 7 items | sign-off rtl |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 99.5% lines, 98.2% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20; 19 of 20 with the bench of c766f85 (CI) | sign-off mutants |
+| coverage | 90% lines and branches | 99.5% lines, 98.2% branches; 98.7% branches with the bench of c766f85 (CI) | sign-off coverage |
 | SLVT share | at most 25% of cells | 13.0% (12,782 of 98,647) | `scripts/check_layout.tcl` |
 | signal layers | M1 to M7 | M1 to M7 | `scripts/check_layout.tcl` |
 | utilization of the free area | 48% | 47.9% | `scripts/check_floorplan.tcl` |
@@ -57,26 +56,32 @@ Closed:
 - Scan: eight chains stitched by placement with one lockup latch, and the scan shift simulation.
 - Clock tree with `cfg_clk` aligned by root delay and timing repaired on the re-read constraints.
 - Routing with no overflow and no violation left by the router; GDS; whole sign-off runs (`runs/run3.rst`,
-  `runs/run4.rst`), the last with `SIGNOFF PASS`, 27 checks passed.
+  `runs/run4.rst`, `runs/run5.rst`), the last two with `SIGNOFF PASS`, 27 checks passed.
+- `make signoff` as one command from a clean checkout (`runs/run5.rst`), with every stage repeating the run
+  before exactly. Its detailed routing took 112 minutes, as in run4 (115), against 41 in run3: every stage,
+  one-thread synthesis included, took 2.4 to 2.8 times as long as in run3, so the time is the machine's.
+- The ECO stage's hold pass slows SLVT cells to their LVT twins. It had swapped to RVT, whose masters the
+  database lacks, and crashed the timer once it found a path; with a 10 ps margin on the run4 database it
+  swapped 2 cells and finished. In the runs it found no path within its 1 ps margin.
+- The test-mode reset bypass and the issue timing at the quad and fill ports are checked by the bench, and
+  CI runs the Murphi models. A CI run of commit c766f85 in a fresh clone with an empty HOME passed every step
+  in 37 minutes while `make signoff` shared the machine.
 - Slew: inverters and buffers of constants become tie cells at their loads on the floorplan
   (`flow/constant_drivers.tcl`), and sign-off finds no slew, capacitance or fanout violation.
 - RTL freeze, the outline at freeze, and coverage and mutants in CI.
 
 Open:
 
-- `core_clk` skew at FF is 45.3 ps against the specification's 40 ps. The SRAM clock pins come early at FF
-  behind their `ICGx1` bank gates, and the latest flops sit up to 35 ps of wire behind their leaf buffers
-  (`runs/run4.rst`). A larger bank gate moved the SRAM pins into the flops' range in a trial tree, and was not
-  taken: it needs an RTL change.
-- `make signoff` has run from a clean checkout through every stage, but stopped twice in the ECO stage and
-  was restarted there after each fix (`runs/run4.rst`); it has not yet run as one uninterrupted command.
-- Detailed routing took 115 minutes in that run, against 41 in the run before; the cause was not
-  established.
-- The hold swap of the ECO stage found nothing to do in that run and has not been seen to act.
+- `core_clk` skew at FF is 45.3 ps against the specification's 40 ps. The registers alone spread over 41.4 ps
+  at FF: the latest sit in lane 0 behind branch nets of its gated tree that drive up to 19 leaf buffers over
+  94 um of wire, and the SRAM pins come 4 ps before the earliest register (`runs/clock.rst`). Two
+  sink-clustering trials judged at global route made the spread worse (68.5 and 74.0 ps against 48.7), and
+  no change was taken.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 16 of 40,731 compare
   points of the rtl check rest on random simulation, not on proof.
-- Bench weaknesses and mutant survivors are listed in `tb/pending`: issue timing is checked only as
-  throughput, and two control mutants cannot be reached with `test_mode` held at 0 or at four lanes.
+- Bench weaknesses and mutant survivors are listed in `tb/pending`: a pixel held too long is seen only where
+  the hold backs up to a port, one control mutant changes nothing that is read at four lanes, and two RTL
+  assertions can fire before reset from a random start.
 
 
 ## Repository
