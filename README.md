@@ -77,6 +77,8 @@ Open:
   94 um of wire, and the SRAM pins come 4 ps before the earliest register (`runs/clock.rst`). Two
   sink-clustering trials judged at global route made the spread worse (68.5 and 74.0 ps against 48.7), and
   no change was taken.
+- The ECO stage of commit a1c90a8 has run only on the run4 database with a 10 ps margin, not yet within a
+  whole `make signoff`.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 16 of 40,731 compare
   points of the rtl check rest on random simulation, not on proof.
 - Bench weaknesses and mutant survivors are listed in `tb/pending`: a pixel held too long is seen only where
