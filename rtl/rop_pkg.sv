@@ -1,7 +1,7 @@
 package rop_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int QUAD_DEPTH = 4;
   localparam int FLIGHT_ENTRIES = 2 * LANES + 8;
   localparam int ENTRY_BITS = $clog2(FLIGHT_ENTRIES);

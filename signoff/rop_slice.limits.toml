@@ -82,3 +82,9 @@ min = 0.99
 figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.2
+
+# outline fixed at RTL freeze, 192.024 x 173.88 um: the placed cells of the frozen
+# netlist at 48% of the area that the SRAMs and their halos leave free
+[[goal]]
+figure = "die_area_um2"
+max = 33390.0
