@@ -3,7 +3,7 @@ MODEL_TIME_LIMIT ?= 300
 MODEL_THREADS ?= 4
 RUMUR ?= rumur
 MODEL_CC ?= cc
-MODELS := rop_messages rop_pipeline
+MODELS := rop_messages rop_pipeline rop_pipeline_lanes3
 
 .PHONY: model $(MODELS:%=model-%)
 model: $(MODELS:%=model-%)

@@ -4,7 +4,8 @@
 -- With four lanes a pixel's four channels issue together, channel c in lane
 -- c, and share every cycle of their schedule, so one lane stands for all
 -- four and a job is a whole pixel. Split words, hold2_q and two pixels in
--- one issue cycle (three and five lanes) are not modelled.
+-- one issue cycle (three and five lanes) are not modelled here, and
+-- rop_pipeline_lanes3 covers the first two at LANES 3.
 -- The tile is an FP32 tile cut down to two pixel positions, pixel 0 of
 -- quads (0,0) and (1,0). They share banks 0 and 1 at bank addresses 0 and
 -- 1, and a fill beat of either uses the same bank pair, so every bank
