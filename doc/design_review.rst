@@ -21,7 +21,7 @@ Architecture
      - Two quads at one position are accepted in consecutive cycles. The same-pixel check was made when the second quad was written into the buffer, before any pixel of the first had issued, so it read the old destination and its write erased the first blend. A quad could also wait in the buffer longer than the entry it had matched lived.
      - high
      - The check is made at H, as the pixel enters the issue queue, against every in-flight entry that is assigned and not retired, whether its pixel still waits in the queue or has issued. Entries are assigned in acceptance order from a ring and freed at the last bank write, and an entry index can only be reassigned to a younger pixel, so the hit stays valid while the pixel waits.
-     - dependent run, ``rop_pipeline`` model
+     - dependent run, ``rop_pipeline`` and ``rop_pipeline_lanes3`` models
    * - R2
      - The result register was the only path from a result back to an operand, and it held each value for one cycle. A dependent pass 2 at a gap of 6 needed its own p and its producer's result from that register in the same cycle, so every hit fell back to the bank and started 15 cycles after its producer.
      - high
@@ -89,7 +89,7 @@ Ordering, reset and lane count
      - Fill writes were not ordered against older pixels. A fill beat accepted while an older pixel to the same word was in flight could be overwritten by that blend's write, and a quad waiting in the buffer behind others could blend on top of a younger fill. Had the fill waited for older quads instead, the fill and the quad could each wait for the other forever.
      - high
      - Fixed. Fill beats pass the sequencer and the issue queue in acceptance order with the quads. A fill beat issues only when no older pixel at its bank address and bank pair is in flight and no pixel writes its banks in its write cycle. Pixels never wait for fill beats, so every wait points from a fill beat to an older pixel.
-     - midtraffic run, ``rop_messages`` and ``rop_pipeline`` models
+     - midtraffic run, ``rop_messages``, ``rop_pipeline`` and ``rop_pipeline_lanes3`` models
    * - R13
      - The reset was asserted asynchronously straight into synchronous-reset flops. The port flop and the logic behind it could see the reset on different edges, so a quad could be accepted and lost.
      - high
@@ -99,7 +99,7 @@ Ordering, reset and lane count
      - With 3 or 5 lanes the channels of one bank word can finish in different cycles. The word cannot be written whole when its first channel is done, and a dependent pass 2 at a gap of 8 would read the bank before the word is complete.
      - high
      - Fixed. A split word is written when its last channel is done, the earlier channels wait in ``hold2_q``, and a dependent pass 2 at a gap of 8 takes them from there.
-     - every testbench run at LANES 3, 4 and 5
+     - every testbench run at LANES 3, 4 and 5, ``rop_pipeline_lanes3`` model
    * - R15
      - The synchronous reset did not reach control flops behind a closed clock gate, so they left reset in an unknown or stale state.
      - high

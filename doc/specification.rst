@@ -362,6 +362,8 @@ A job is one channel of one pixel.
 Issue is in queue order, and each issue cycle considers the two items at the front of the issue queue.
 A fill beat and a pixel can issue together in either order, and a fill beat uses no lane.
 Up to LANES jobs are packed into lanes 0 to LANES-1 in order, first the jobs left of the pixel that has started issuing and then the jobs of the next pixel.
+A pixel's jobs are taken in channel order, and its share of an issue cycle ends at the first job that is not ready (see Dependent-blend bound) or finds no free lane.
+The second item is considered only when the first issues all its remaining jobs in that cycle, so an item behind a started pixel waits for that pixel's last jobs.
 The remaining jobs of a started pixel always issue in the next issue cycle.
 Both passes of a job run in the same lane, with pass 2 exactly 7 cycles after pass 1.
 Each lane alternates strictly between a pass-1 F1 cycle and a pass-2 F1 cycle.
@@ -415,6 +417,9 @@ Because every pass-2 F1 cycle has the same parity, g is always even and a gap of
    * - 10 or more
      - The bank
 
+P's word is split and not yet written when channel c of P issued in P's first issue cycle and another channel of that word in its second.
+The word is then written at W of the later job, two cycles after W of channel c, and a bank read by D at a gap of 8 would come one cycle too early.
+A channel that issued in P's second issue cycle is the last of its word, so D reads it from the bank at a gap of 8.
 The select is computed from registered hit information and is itself registered before O2.
 
 Dependent-blend bound
@@ -758,6 +763,8 @@ The product p itself is not stored, because it leaves F5 at t1+5 and is in ``hol
 Behind ``res_q`` each lane keeps two hold registers.
 ``hold1_q`` supplies the lane's own p at O2.
 ``hold2_q`` supplies a split word's earlier channel at the word write and the destination of a dependent pass 2 at a gap of 8 before that word has been written.
+In every cycle in which the lane clock runs, ``hold1_q`` takes ``res_q`` and ``hold2_q`` takes ``hold1_q``, and the lane gate is open in the cycle in which a result is in ``res_q`` and in the next.
+A pass-2 result is therefore in ``hold2_q`` two cycles after its W, which is W of a job issued one issue cycle later and O2 of a dependent job at a gap of 8.
 A deeper hold is never read, since a gap of 10 or more reads the bank.
 
 Cycle budgets
@@ -907,11 +914,29 @@ A surviving mutant is answered with a better test.
 Protocol models
 ---------------
 
-Two Murphi models check the protocols at the smallest size at which requests collide.
+Three Murphi models check the protocols at the smallest size at which requests collide, and ``make model`` runs all three.
 The message model (``rop_messages``) covers quads, fill beats, flush, eviction, slot and tile writes and the command handshake with each domain's reset, and treats any message that a state does not expect as an error.
 The issue-pipeline model (``rop_pipeline``) follows the ordered stream of quads and fill beats from the sequencer through the issue queue to the bank writes, cycle by cycle with LANES 4, with only the stalls and bypasses stated here.
-They check data, order, the dependent-blend bound and freedom from deadlock.
+A pixel issues whole at LANES 4, so that model has no split words and leaves out ``hold2_q``.
+The model ``rop_pipeline_lanes3`` follows the same stream at LANES 3, the lane count that is built.
+There a pixel's channels rotate over the lanes and span two issue cycles, its split word waits in ``hold2_q`` and is written whole, and a dependent pass 2 at a gap of 6 or 8 takes its destination from ``res_q`` or ``hold2_q`` of the lane that ran the producer's channel.
+It keeps each lane's ``res_q``, ``hold1_q`` and ``hold2_q`` and one data bit per channel.
+
+Both pipeline models cut an FP32 tile down to two pixel positions on one bank pair.
+Two pixels therefore never share an issue cycle, and a pixel's first job always takes lane 0.
+FP16 tiles, two pixels in one issue cycle and LANES 5 are not modelled.
+The LANES 3 model also cuts the in-flight ring to four entries, which lets an entry be reassigned while a waiting pixel still holds it as its hit.
+The header of each model lists what else it leaves out.
+All three check data, order and freedom from deadlock, and the pipeline models also check the owner of every forwarded or held result, the bank ports and the dependent-blend bound.
+The LANES 3 model also fails when one of its listed cases, such as a destination from ``hold2_q``, is never reached.
 Each counterexample becomes a testbench case.
+
+Two scratch copies of the LANES 3 model, which are not kept, show that it catches faults of split words.
+In the first, a split word is written at W of its first job.
+It fails after 17 cycles, when a pixel that issued R, G and B in lanes 0 to 2 and A in lane 0 one issue cycle later reaches W of its B job.
+The copy writes the B and A word then, while A is two cycles short of W, so ``hold2_q`` of lane 0 holds no result of that pixel and the ownership check fails.
+In the second, a pass 2 at a gap of 8 reads the bank instead of ``hold2_q``.
+It fails after 19 cycles on the data check, because the dependent B job reads the bank one cycle before its producer's split word is written.
 
 Cases from the reference documents
 ----------------------------------
