@@ -809,25 +809,31 @@ The halos are 2.16 um at the pin edges and 1.08 um at the others, and the banks 
 
    * - Step
      - Value
-   * - Placed standard-cell area of the frozen netlist (scan flops and placement repair included)
-     - 12,168.5 um2
+   * - Placed standard-cell area of the frozen netlist at LANES 3 (scan flops and placement repair included)
+     - 12,027.8 um2
    * - Free area at 48%
-     - 12,168.5 / 0.48 = 25,351 um2
+     - 12,027.8 / 0.48 = 25,058 um2
    * - Core area, free area plus SRAMs and halos
-     - 25,351 + 7,251 = 32,602 um2
+     - 25,058 + 7,251 = 32,309 um2
    * - Core height, 636 rows of 0.27 um (a row count of 4 modulo 8 keeps the north banks on the M4 tracks)
      - 171.72 um
-   * - Core width, 3,516 sites of 0.054 um
-     - 189.864 um
+   * - Core width, 3,484 sites of 0.054 um
+     - 188.136 um
    * - Die, with a 1.08 um margin on every side
-     - 192.024 x 173.88 um, 33,389 um2, aspect 1.104
+     - 190.296 x 173.88 um, 33,089 um2, aspect 1.094
 
-The outline was fixed at RTL freeze and does not change from then on.
+The placed area was read from a placement of the LANES 3 netlist on a first outline of 189.378 x 173.88 um, which had been sized from the synthesized area and the ratio of placed to synthesized area at LANES 4 (1.066).
+The intake strip, the bank channels and the east strip keep their widths of 30, 12 and 30 um, because they are set by the quad port's pins, the bank pins and the fill and evict pins, not by the lanes.
+The gap between the bank pairs takes the rest of the width (37.3 um).
+At LANES 4 the outline was 192.024 x 173.88 um, from 12,168.5 um2 of placed cells.
+The outline is fixed at RTL freeze and does not change from then on.
 
 RTL freeze
 ----------
 
-The RTL is frozen as of commit e4d6f73.
+The RTL was first frozen as of commit e4d6f73 at LANES 4.
+Commit 768a917 set LANES to 3 by the sizing rule above.
+The RTL is frozen again as of that commit, and the outline above is fixed with it.
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 
 Area by region

@@ -38,8 +38,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The outline is fixed at RTL freeze. It holds the placed cells of the frozen netlist at 48% of the free area.
 # The core top is the row edge that puts the lower edge of the north banks on a multiple of the M4 pitch
 # (130.8 um), so place_macro keeps them flush and on track.
-export DIE_AREA = 0 0 192.024 173.88
-export CORE_AREA = 1.08 1.08 190.944 172.8
+export DIE_AREA = 0 0 190.296 173.88
+export CORE_AREA = 1.08 1.08 189.216 172.8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
