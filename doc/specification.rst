@@ -459,6 +459,12 @@ Every younger pixel reads the bank at its own n+7 or later, after the fill write
 Pixels therefore never wait for fill beats, and fill beats are never producers of a hit.
 A fill beat waits only for older pixels, and younger items cannot pass it in the queue, so it cannot starve and the ordering cannot deadlock.
 
+Pixels write their banks in n+14, so a fill beat at the front of the queue issues no later than the first issue cycle at least 14 cycles after the last job of the last older pixel on its banks.
+Until then the items behind it wait as well, beats for other banks included.
+In a stream of single-pixel quads at the peak rate on the beat's bank pair, every older pixel writes the beat's banks.
+The fourth beat offered behind it is then taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 11 cycles after it, where k is the number of issue cycles of one such pixel, 2 at LANES 3 and 1 at LANES 4 and 5.
+That is 43, 27 and 35 cycles at LANES 3, 4 and 5, and a fill beat offered behind a full fill queue waits at the port for at most 4 cycles less.
+
 Commands
 ========
 
@@ -489,6 +495,11 @@ The evict engine is idle when it has no read in progress and its queue and port 
 Every quad and fill beat accepted before then is drained before the command acts.
 The evict engine starts when the slice is drained and reads one tile word (a bank pair) per cycle, as long as its queue of EVICT_DEPTH words has room for the reads in flight.
 If the request falls before it has been acknowledged, which happens only at a configuration reset, the core ends any pause and does not acknowledge.
+
+A SLOT or TILE write taken while only fill beats arrive and no flush is active raises ``axi_bvalid`` at most 14 cycles after the edge that takes the later of its AW and W transfers.
+At most FILL_DEPTH beats are then left to drain, and they issue one per issue cycle.
+Quads taken before the pause add the time their pixels need to be written.
+``quad_ready`` and ``fill_ready`` are still low in the first cycle of ``axi_bvalid`` and high in the next, so neither port stays closed until a stream on the other has ended.
 
 The result is that every quad accepted before the B response of a SLOT or TILE write uses the old value and every quad accepted after it uses the new one.
 The same holds for fill beats and a TILE write.
@@ -845,9 +856,15 @@ Comparing the RTL against the reference model follows the symbolic verification 
      - Configuration reset alone in traffic at several points within a cycle, register values back at reset, a pending command that never acts, and an AXI access in the first cycle after the reset. Then ``test_mode`` is set with ``scan_en`` low, each domain is reset through the bypass and its ports must open within two edges of their clock, registers are written and read back, and a blend is checked through a flush, before both resets return the slice to functional mode.
    * - commands
      - Commands after an odd and an even number of earlier commands with each domain reset in between, the register map, strobes and response codes, and a register read while a command write waits
+   * - protocol
+     - Counterexamples of both protocol models replayed at the ports, flushes written while quads and fill beats wait at the ports, two flushes back to back with and without a slow evict port, slot writes during traffic on both ports, and configuration resets that cut a held flush and a slot write
+   * - fill_bank_pair
+     - Single-pixel FP32 quads at the peak rate on banks 0 and 1, with fill beats at pixel 0 of quads that the stream leaves alone and at the six idle banks, all offered back to back. The beat wait and the fill port wait are checked against the bounds under Fill ordering.
+   * - format_fill
+     - Format writes in both directions, FP32 to FP16 first, and a slot write while fill beats are offered every cycle, then a slot write and a format write with quads as well. The B response time, the port readies at the response and the format of the beats on either side of it are checked against Commands.
 
-The random test runs with seeds 1 and 2 and every other test with seed 1, which makes eleven runs.
-Every run must pass at LANES 3, 4 and 5, and all eleven do.
+The random test runs with seeds 1 and 2 and every other test with seed 1, which makes fourteen runs.
+Every run must pass at LANES 3, 4 and 5, and all fourteen do.
 
 .. list-table::
    :header-rows: 1

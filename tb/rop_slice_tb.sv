@@ -162,6 +162,21 @@ module rop_slice_tb;
   int          schedule_quiet = 8;
   longint      schedule_cycles = 0;
 
+  // port waits and command timing, in cycles of the monitor
+  bit          port_watch = 1'b0;
+  int          quad_held = 0;
+  int          fill_held = 0;
+  int          quad_held_longest = 0;
+  int          fill_held_longest = 0;
+  longint      fill_taken_at [$];
+  longint      command_taken = -1;
+  longint      command_response = -1;
+  longint      last_transfer = -1;
+  longint      quad_open_after = -1;
+  longint      fill_open_after = -1;
+  int          fills_left_at_reopen = 0;
+  int          quads_left_at_reopen = 0;
+
   // stimulus settings
   int          evict_percent = 100;
   bit          evict_hold = 1'b0;
@@ -865,6 +880,47 @@ module rop_slice_tb;
     end
   endfunction
 
+  function automatic void watch_ports();
+    bit quad_taken;
+    bit fill_taken;
+
+    if (!port_watch)
+      return;
+    quad_taken = quad_valid && quad_ready === 1'b1;
+    fill_taken = fill_valid && fill_ready === 1'b1;
+
+    quad_held = (quad_valid && quad_ready !== 1'b1) ? quad_held + 1 : 0;
+    fill_held = (fill_valid && fill_ready !== 1'b1) ? fill_held + 1 : 0;
+    if (quad_held > quad_held_longest)
+      quad_held_longest = quad_held;
+    if (fill_held > fill_held_longest)
+      fill_held_longest = fill_held;
+    if (fill_taken)
+      fill_taken_at.push_back(cycle);
+
+    // the edge that takes the later of AW and W, then the first edge that sees BVALID, one cycle after it rose
+    if (command_taken < 0 && wr_aw && wr_w)
+      command_taken = cycle;
+    if (command_taken >= 0 && command_response < 0) begin
+      if (axi_bvalid === 1'b1) begin
+        command_response = cycle;
+        if (quad_ready !== 1'b0 || fill_ready !== 1'b0)
+          error($sformatf("quad_ready %b and fill_ready %b in the first cycle of the B response of a command write",
+                          quad_ready, fill_ready));
+      end else if (quad_taken || fill_taken)
+        last_transfer = cycle;
+    end else if (command_response >= 0) begin
+      if (quad_ready === 1'b1 && quad_open_after < 0) begin
+        quad_open_after = cycle;
+        quads_left_at_reopen = quad_queue.size();
+      end
+      if (fill_ready === 1'b1 && fill_open_after < 0) begin
+        fill_open_after = cycle;
+        fills_left_at_reopen = fill_queue.size();
+      end
+    end
+  endfunction
+
   // port monitor and scoreboard
   always @(posedge core_clk) begin : monitor
     bit cfg_edge;
@@ -1099,6 +1155,7 @@ module rop_slice_tb;
     end
 
     check_issue_timing();
+    watch_ports();
     cycle = cycle + 1;
   end
 
@@ -2365,6 +2422,185 @@ module rop_slice_tb;
     end
   endtask
 
+  // single-pixel quads at the peak rate on banks 0 and 1, with fill beats at pixel 0 of quads that the stream
+  // never touches and at the six idle banks
+  localparam int PAIR_QUADS = 600;
+  localparam int PAIR_ROUNDS = 24;
+  localparam int PAIR_BEATS = 8;
+  localparam int PAIR_ISSUE_CYCLES = LANES < 4 ? 2 : 1;
+  localparam int PAIR_ENTRY_BOUND = 2 * PAIR_ISSUE_CYCLES * (QUAD_DEPTH + ISSUE_DEPTH) + 11;
+  localparam int PAIR_PORT_BOUND = PAIR_ENTRY_BOUND - 4;
+
+  task automatic run_fill_bank_pair();
+    int recent [$];
+    int position;
+    int start;
+    longint window_start;
+    longint window_cycles;
+    int window_pixels;
+    longint entry_held;
+    longint entry_longest;
+
+    program_tile(random_base(), 1'b0);
+    program_slot(0, make_ctrl(FACTOR_SRC_ALPHA, FACTOR_ONE_MINUS_SRC_ALPHA, FACTOR_ONE, FACTOR_ONE_MINUS_SRC_ALPHA,
+                              OP_ADD, OP_ADD, 1'b0), stimulus.konst(KIND_UNIT));
+    fill_all(KIND_UNIT);
+
+    // quad columns 0 to 7, and no quad again within eight, so that no pixel waits for a producer
+    for (int i = 0; i < PAIR_QUADS; i++) begin
+      position = rnd_range(0, 127);
+      while (position inside {recent})
+        position = rnd_range(0, 127);
+      recent.push_back(position);
+      if (recent.size() > 8)
+        void'(recent.pop_front());
+      push_quad(0, position % 8, position / 8, 4'b0001, 0, stimulus.quad_value(KIND_UNIT));
+    end
+    start = quads_accepted;
+    while (quads_accepted < start + 60)
+      @(posedge core_clk);
+
+    // one beat on banks 0 and 1, then beats on the idle banks, all offered back to back
+    fill_taken_at.delete();
+    quad_held_longest = 0;
+    fill_held_longest = 0;
+    port_watch = 1'b1;
+    window_start = cycle;
+    window_pixels = pixels_accepted;
+    for (int r = 0; r < PAIR_ROUNDS; r++) begin
+      push_fill(0, pixel_word(1'b0, rnd_range(8, 15), rnd_range(0, 15), 0), stimulus.fill_value(1'b0, KIND_UNIT));
+      for (int j = 1; j < PAIR_BEATS; j++)
+        push_fill(0, pixel_word(1'b0, rnd_range(0, 15), rnd_range(0, 15), rnd_range(1, 3)),
+                  stimulus.fill_value(1'b0, KIND_UNIT));
+    end
+    wait_fills_idle();
+    window_cycles = cycle - window_start;
+    window_pixels = pixels_accepted - window_pixels;
+    port_watch = 1'b0;
+    if (quad_queue.size() == 0)
+      error("quad stream ended before the last fill beat was taken");
+
+    // beats cannot pass one another, so the fourth beat behind a bank 0 and 1 beat is taken only once that
+    // beat has issued and freed its fill queue entry
+    entry_longest = 0;
+    for (int r = 0; r < PAIR_ROUNDS; r++) begin
+      entry_held = fill_taken_at[PAIR_BEATS * r + FILL_DEPTH] - fill_taken_at[PAIR_BEATS * r];
+      if (entry_held > entry_longest)
+        entry_longest = entry_held;
+    end
+    $display("fill_bank_pair: %0d pixels in %0d cycles (peak %0d per kcycle), fill queue entry of a bank 0 and 1 beat held up to %0d cycles, longest wait at the port %0d cycles for a fill beat and %0d for a quad",
+             window_pixels, window_cycles, LANES * 125, entry_longest, fill_held_longest, quad_held_longest);
+    if (entry_longest > PAIR_ENTRY_BOUND)
+      error($sformatf("a fill beat on banks 0 and 1 held its fill queue entry for %0d cycles, the bound is %0d",
+                      entry_longest, PAIR_ENTRY_BOUND));
+    if (fill_held_longest > PAIR_PORT_BOUND)
+      error($sformatf("a fill beat waited %0d cycles at the port, the bound is %0d", fill_held_longest,
+                      PAIR_PORT_BOUND));
+
+    wait_idle();
+    flush_and_check("single-pixel stream with fill beats");
+  endtask
+
+  // a SLOT or TILE write while fill beats are offered every cycle, timed at the ports in core cycles
+  localparam int FILL_COMMAND_BOUND = 14;
+  localparam int REOPEN_BOUND = 1;
+
+  task automatic timed_command(logic [11:0] addr, logic [31:0] data, string name, bit quads);
+    bit done;
+    int n;
+    longint response;
+    longint fill_open;
+    longint quad_open;
+
+    command_taken = -1;
+    command_response = -1;
+    last_transfer = -1;
+    quad_open_after = -1;
+    fill_open_after = -1;
+    port_watch = 1'b1;
+    done = 1'b0;
+    fork
+      begin
+        reg_write(addr, data);
+        done = 1'b1;
+      end
+    join_none
+    n = 0;
+    while (!done || fill_open_after < 0 || quad_open_after < 0) begin
+      @(posedge core_clk);
+      n = n + 1;
+      if (n > 3000)
+        fatal($sformatf("watchdog: %s, response at %0d, ports open again at %0d and %0d", name, command_response,
+                        fill_open_after, quad_open_after));
+    end
+    port_watch = 1'b0;
+
+    response = command_response - 1 - command_taken;
+    fill_open = fill_open_after - command_response;
+    quad_open = quad_open_after - command_response;
+    $display("%s: BVALID raised %0d cycles after the write was taken, %s, fill_ready and quad_ready high %0d and %0d cycles after BVALID with %0d beats and %0d quads left to offer",
+             name, response, last_transfer < 0 ? "no transfer in between" :
+             $sformatf("last transfer %0d cycles before BVALID", command_response - 1 - last_transfer),
+             fill_open, quad_open, fills_left_at_reopen, quads_left_at_reopen);
+    if (!quads && response > FILL_COMMAND_BOUND)
+      error($sformatf("%s: BVALID raised %0d cycles after the write was taken, the bound is %0d", name, response,
+                      FILL_COMMAND_BOUND));
+    if (fill_open > REOPEN_BOUND || quad_open > REOPEN_BOUND)
+      error($sformatf("%s: fill_ready and quad_ready high %0d and %0d cycles after BVALID, the bound is %0d", name,
+                      fill_open, quad_open, REOPEN_BOUND));
+    if (fills_left_at_reopen == 0 || (quads && quads_left_at_reopen == 0))
+      error($sformatf("%s: stream ended before the ports opened again", name));
+  endtask
+
+  // quads stay in rows 0 to 15, which are inside the tile in both formats
+  task automatic start_stream(int beats, int quads);
+    int start;
+    int lead;
+    for (int i = 0; i < beats; i++) begin
+      push_fill(0, rnd_range(0, 1023), stimulus.fill_value(tile_fp16, KIND_UNIT));
+      if (i < quads)
+        push_quad(rnd_range(0, 1), rnd_range(0, 15), rnd_range(0, 15), stimulus.mask(), rnd_range(0, 3),
+                  stimulus.quad_value(KIND_UNIT));
+    end
+    lead = rnd_range(20, 60);
+    start = fills_accepted;
+    while (fills_accepted < start + lead)
+      @(posedge core_clk);
+  endtask
+
+  task automatic run_format_fill();
+    program_tile(random_base(), 1'b0);
+    for (int s = 0; s < 4; s++)
+      program_slot(s, sweep_ctrl(rnd_range(0, 15), s), stimulus.konst(KIND_UNIT));
+    fill_all(KIND_UNIT);
+
+    // fill beats only, FP32 to FP16 first
+    for (int k = 0; k < 4; k++) begin
+      start_stream(300, 0);
+      timed_command(REG_TILE_FORMAT, {31'h0, !tile_fp16},
+                    $sformatf("format write to %s during fill", tile_fp16 ? "FP32" : "FP16"), 1'b0);
+      wait_idle();
+      flush_and_check($sformatf("%s after a format write during fill", tile_fp16 ? "FP16" : "FP32"));
+    end
+    start_stream(300, 0);
+    timed_command(12'h100 + 12'(32 * rnd_range(0, 3)), sweep_ctrl(rnd_range(0, 15), 1), "slot write during fill",
+                  1'b0);
+    wait_idle();
+    flush_and_check("after a slot write during fill");
+
+    // fill beats and quads
+    start_stream(300, 150);
+    timed_command(12'h100 + 12'(32 * rnd_range(0, 3)), sweep_ctrl(rnd_range(0, 15), 2),
+                  "slot write during fill and quads", 1'b1);
+    wait_idle();
+    flush_and_check("after a slot write during fill and quads");
+
+    start_stream(300, 150);
+    timed_command(REG_TILE_FORMAT, 32'h1, "format write to FP16 during fill and quads", 1'b1);
+    wait_idle();
+    flush_and_check("FP16 after a format write during fill and quads");
+  endtask
+
   initial begin : main_sequence
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2409,6 +2645,8 @@ module rop_slice_tb;
       "cfg_reset": run_cfg_reset();
       "commands": run_commands();
       "protocol": run_protocol();
+      "fill_bank_pair": run_fill_bank_pair();
+      "format_fill": run_format_fill();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
