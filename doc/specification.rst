@@ -504,6 +504,7 @@ Until then the items behind it wait as well, beats for other banks included.
 In a stream of single-pixel quads at the peak rate on the beat's bank pair, every older pixel writes the beat's banks.
 The fourth beat offered behind it is then taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 11 cycles after it, where k is the number of issue cycles of one such pixel, 2 at LANES 3 and 1 at LANES 4 and 5.
 That is 43, 27 and 35 cycles at LANES 3, 4 and 5, and a fill beat offered behind a full fill queue waits at the port for at most 4 cycles less.
+These two figures were measured on the RTL at each lane count and are held as rules by the fill_bank_pair run, so a change that lengthens the wait fails it, but the formula was fitted to the three counts and not derived from the schedule.
 
 Commands
 ========
@@ -540,6 +541,7 @@ A SLOT or TILE write taken while only fill beats arrive and no flush is active r
 At most FILL_DEPTH beats are then left to drain, and they issue one per issue cycle.
 Quads taken before the pause add the time their pixels need to be written.
 ``quad_ready`` and ``fill_ready`` are still low in the first cycle of ``axi_bvalid`` and high in the next, so neither port stays closed until a stream on the other has ended.
+The 14 cycles were measured on the RTL at LANES 3, 4 and 5 and are held as a rule by the format_fill run.
 
 The result is that every quad accepted before the B response of a SLOT or TILE write uses the old value and every quad accepted after it uses the new one.
 The same holds for fill beats and a TILE write.
