@@ -26,6 +26,8 @@ proc tree_middle {clock} {
   return [expr {($early + $late) / 2.0}]
 }
 
+source $::env(FLOW_DIR)/clock_tree_shape.tcl
+
 # cfg_clk delay
 # The cfg_clk tree is small and reaches its sinks over 200 ps before core_clk reaches its own, while the paths
 # between the domains are timed as synchronous. Buffers are added at the cfg_clk root, next to its pin, until
