@@ -26,7 +26,7 @@ done
 
 # cell models
 # Yosys turns the kit's Liberty into Verilog for the combinational cells, the flops and the lockup latch. The
-# clock gate and the asynchronous flop of the reset synchronizer come from sim/, since read_liberty leaves them
+# clock gates and the asynchronous flop of the reset synchronizer come from sim/, since read_liberty leaves them
 # out or gets them wrong.
 lib=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 liberty=""
