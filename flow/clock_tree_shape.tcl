@@ -84,10 +84,10 @@ foreach branch [lsort -integer -decreasing -index 0 $branches] {
 utl::info FLW 303 "$moved of [llength $branches] branch buffers moved to the centroid of their loads"
 
 # bank gates
-# Each SRAM clock pin hangs alone on a bank gate. As ICGx1 the gate drove the pin's 25 fF at up to 0.317 ns
-# at SS in the run4 extraction, against a limit of 0.32 ns, so it is swapped for ICGx2. That brings the SRAM pins, already early at FF,
-# further ahead of the registers, so delay buffers are added ahead of each gate until its SRAM pin reaches the
-# register spread at FF, a quarter of the way in from the earliest register.
+# Each SRAM clock pin hangs alone on a bank gate. As ICGx1 the gate drove the pin's 25 fF with the block's worst
+# slew at SS in run4's sign-off, 0.3171 ns against 0.32 ns, so it is swapped for ICGx2. That brings the SRAM
+# pins, already early at FF, further ahead of the registers, so delay buffers are added ahead of each gate until
+# its SRAM pin reaches the register spread at FF, a quarter of the way in from the earliest register.
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 set bank_gates {}
 set sram_pins {}

@@ -43,3 +43,63 @@ Clusters are those of the free register tree and of each lane's gated tree. Both
 of the register trees later, and the flow keeps the builder's own choice of cluster size and diameter. The
 causes left are the lane trees' wide branch nets and the SRAM pins, 4 ps ahead of the earliest register at
 FF. Neither was changed in these trials, and no trial was taken through detailed routing.
+
+Branch buffers and bank gates
+-----------------------------
+
+The global route of the run4 tree showed the two late groups sitting behind branch buffers that the tree builder
+had left at one edge of their loads. ``clkbuf_2_2_0`` of lane 0 stood at (156.7, 83.4) um with its 19 leaf
+buffers spread over x 152 to 180 um and y 70 to 87 um, and ``clkbuf_6_31_0`` of the register tree stood at
+(83.5, 135.0) um with its 12 leaf buffers at y 157 to 171 um, ahead of the latest registers of run4 (253.1 ps at
+FF). Their loads saw 14.3 to 36.9 ps and 23.2 to 29.8 ps of wire at FF. The builder places these buffers on its
+H-tree points and judges the nets from placement, which does not show the wire.
+
+``flow/clock_tree_shape.tcl``, sourced at the start of ``flow/clock_tree_after.tcl``, now moves every clock buffer
+that drives at least three loads, one of them a buffer, to the centroid of its loads when it is at least 5 um
+away. The deepest are moved first, and dummy loads move with their driver. The same two nets then give 5.9 to
+10.5 ps and 4.6 to 7.9 ps of wire at FF, and the widest branch net left (``clknet_2_1_0`` of lane 0) gives up to
+21.7 ps. No branch net was split.
+
+The lane gates were not moved. The builder already puts each lane gate at the middle of its sinks' bounding box,
+next to the root buffer of its subtree (the gate of lane 0 goes from (99.0, 90.7) um in the placement to
+(124.5, 80.5) um in the tree).
+
+Each SRAM clock pin hangs alone on its bank gate, an ``ICGx1_ASAP7_75t_L`` that drove the pin's 25 fF with a
+rising slew of 235 to 245 ps at SS at global route of the run4 tree. The sign-off electrical check of run4 found
+the worst slew of the block there, 0.3171 ns at SS against 0.32 ns. The hook swaps these gates, found as the
+clock gates that drive a ``fakeram`` pin, for ``ICGx2_ASAP7_75t_L``. That puts the SRAM pins about 26 ps further
+ahead at FF in the placement estimate, so ``BUFx4f_ASAP7_75t_L`` stages are added ahead of each gate's clock pin
+until its SRAM pin reaches a quarter of the register spread at FF, read from the early analysis with placement
+parasitics. In the rebuilt tree the eight gates took 38 stages, four or five each::
+
+  [INFO FLW-0303] 73 of 256 branch buffers moved to the centroid of their loads
+  [INFO FLW-0305] registers at 184.1 to 209.8 ps at FF
+  [INFO FLW-0304] tile/banks[0].bank/sram/macro/clk at 195.7 ps at FF, target 190.5 ps
+  [INFO FLW-0304] tile/banks[3].bank/sram/macro/clk at 190.9 ps at FF, target 190.5 ps
+
+The SRAM pins' rising slew at SS at global route fell to 121 to 127 ps.
+
+The first two rows below apply the hook to the run4 tree stage database as it stands, after its hold repair, so
+they have no slack figures of their own. The last two rebuilt the tree from the run4 placement through the
+whole tree stage with four threads. The spreads are from ``scripts/clock_arrivals.tcl`` with ``ROP_SPEF=global``.
+
+==============================  =========  ==============  ================  =========  ========  ========  ============
+tree                            FF spread  registers only  SRAM pins, FF ps  SS spread  setup ps  hold ps   hold buffers
+==============================  =========  ==============  ================  =========  ========  ========  ============
+run4                            48.7       38.8            204.4 to 215.1    45.8       +15.8     +12.8     8,092
+run4 tree, buffers moved        45.7       32.2            204.6 to 215.6    50.5       none      none      none
+run4 tree, moved, bank gates    31.7       31.7            222.5 to 232.6    49.3       none      none      none
+rebuilt, buffers moved          45.9       32.3            204.6 to 215.4    50.7       +12.0     +13.6     7,923
+rebuilt, moved, bank gates      31.6       31.6            222.5 to 232.6    49.2       +12.5     +11.0     8,135
+==============================  =========  ==============  ================  =========  ========  ========  ============
+
+Both changes were taken. The FF spread of the rebuilt tree at global route is 31.6 ps against the 40 ps of the
+specification, with the SRAM pins inside the registers' 218.5 to 250.0 ps. The setup slack of the tree stage fell
+by about 4 ps with the moves alone, and the bank gates left it where it was. The SS spread rose from 45.8 to
+49.2 ps, under the 60 ps of ``scripts/check_clock.tcl``.
+
+Nothing was run past the tree stage, so the extracted skew, the clock checks of the final layout and the
+sign-off comparisons with the swapped gates and the added clock buffers are not known. The latest register at FF
+is at 250.0 ps at global route, against 253.1 ps for run4, whose extraction put it at 228.1 ps under the 250 ps
+insertion limit. The hook finds its objects by master and connection only and was not run on a layout with
+another lane count.
