@@ -82,8 +82,8 @@ Open:
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 16 of 40,731 compare
   points of the rtl check rest on random simulation, not on proof.
 - Bench weaknesses and mutant survivors are listed in `tb/pending`: a pixel held too long is seen only where
-  the hold backs up to a port, one control mutant changes nothing that is read at four lanes, and two RTL
-  assertions can fire before reset from a random start.
+  the hold backs up to a port, one control mutant opens the lane 2 clock gate in idle cycles and changes
+  nothing that is read, and two RTL assertions can fire before reset from a random start.
 
 
 ## Repository
