@@ -35,7 +35,9 @@ overflow or DRC                    n/a                 n/a             0        
 The tree's figures are those after the hook's repair, on placement parasitics; the flow's tree report shows
 the slack before it (-68.9 ps). The hook added 14 ``cfg_clk`` delay stages and 8,092 hold buffers, and
 global routing's repair 543 more. Global routing used 49.3% of M2 and 45.1% of M3 with no overflow, and
-detailed routing ended with no violation. The standard cells cover 19,030 um2 after routing.
+detailed routing ended with no violation. The flow's design area after routing is 19,030 um2, which counts
+the eight SRAMs and the tap cells as well as the standard cells. Sign-off's 13,254 um2 counts the standard
+cells alone (``hold.rst``, Two area figures).
 
 Constant drivers
 ----------------
