@@ -69,6 +69,10 @@ while {$stages < 24} {
 }
 detailed_placement
 
+if {[info exists ::env(ROP_SCAN_REORDER)] && $::env(ROP_SCAN_REORDER)} {
+  source $::env(FLOW_DIR)/scan_reorder.tcl
+}
+
 # port budgets after the tree
 # The constraints count every port budget from the mean clock arrival at the registers, which only exists once
 # the tree is built, so they are read again here and timing is repaired against them.

@@ -54,6 +54,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/after_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_netlist.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export ROP_SCAN_EN_FREE = 1
+# ROP_SCAN_REORDER=1 orders each chain down the clock tree once it is built (flow/scan_reorder.tcl).
+export ROP_SCAN_REORDER ?= 0
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl

@@ -2,10 +2,11 @@ Hold buffers
 ============
 
 The run5 layout (commit cf1ff82, the same as run4 at every stage) carries 8,635 hold buffers: 8,092 from the
-repair after the tree and 543 from the repair at global routing, all ``BUFx2_ASAP7_75t_L``. The trial before
-the chains were stitched (``trial.rst``) needed about 1,100. The figures below were read from the run5
-databases with the scripts named in each section, and every figure is that of run5 unless a section says
-otherwise.
+repair after the tree and 543 from the repair at global routing, all ``BUFx2_ASAP7_75t_L``. The first pass
+to global routing (``trial.rst``) needed about 1,100. That pass already had stitched chains, on an earlier
+outline, tree and RTL, so the stitch alone does not explain the difference, and the two runs were not compared
+further. The figures below were read from the run5 databases with the scripts named in each section, and every
+figure is that of run5 unless a section says otherwise.
 
 Where the buffers end
 ---------------------
@@ -71,8 +72,7 @@ Sign-off's figure is the sum of the cells with signal pins (12,462.88 + 629.49 +
 102,344 cells, its ``placed_cells``), and it reports the SRAMs apart as ``macro_area_um2``. The flow's figure
 adds the taps and the SRAMs (13,254.08 + 158.28 + 5,617.92 = 19,030.28 um2) and leaves out fill and decap.
 The sentence in ``run4.rst`` that gave 19,030 um2 as standard cells had counted the SRAMs and the taps, and
-was corrected.
-The hold buffers are 4.7% of sign-off's figure.
+was corrected. The hold buffers are 4.7% of sign-off's figure.
 
 Hold margin
 -----------
@@ -96,10 +96,79 @@ functional D        890        9.8 ps      7.6 ps          -0.3 ps
 SRAM inputs         62         11.7 ps     11.7 ps         3.9 ps
 ==================  =========  ==========  ==============  ======
 
-A loss is the tree-stage slack less the extracted slack. With a 15 ps margin the tree stage left 13
+A loss is the tree-stage slack less the extracted slack. With the 15 ps margin the tree stage left 13
 endpoints between 12.8 and 15 ps, and the worst endpoint at sign-off is the SRAM pin that lost 11.65 ps, from
-16.82 to 5.17 ps. The margin bought 5.2 ps of sign-off slack beyond what the largest measured loss needed.
+16.82 to 5.17 ps. So the margin buys 15 - 11.65 = 3.35 ps above the largest loss measured here, and the
++5.17 ps at sign-off is that plus the 1.8 ps by which this pin cleared the margin at the tree stage.
 
 A margin of 13 ps covers the worst loss measured here with 1.3 ps to spare, and is proposed. It was not
 trialled, and the number of buffers that the lower margin saves was not measured. The SRAM inputs lose the
 most, and a larger margin for them alone would let the flops' margin come down further.
+
+Chain order after the tree
+--------------------------
+
+``flow/scan_reorder.tcl`` orders the chains again once the tree is built, ahead of the hold repair in
+``flow/clock_tree_after.tcl``, when ``ROP_SCAN_REORDER=1``. It walks down each clock tree from its port,
+``core_clk`` first and then ``cfg_clk``, visiting the nearest child first and, under each leaf, the flops in
+nearest-neighbour order. The walk is cut into eight chains of the stitch's lengths (1,611 and 1,612 flops),
+each chain keeps its scan-in port, its scan-out port buffer and its entry in ``scan_chains.txt``, and the
+lockup latch moves to the new place where the chains change from ``core_clk`` to ``cfg_clk`` (still chain 7,
+now ahead of ``regs/slot_const[330]``). The stitch has no lockup latch where a chain changes gated branch, and
+the re-order adds none. Since the walk keeps each branch together, a chain changes branch only where the walk
+leaves one, and those links are left to hold repair. A chain may not end on the first stage of a synchroniser,
+and none did, since the reset synchronisers stay off the chains.
+
+The trial rebuilt the tree from run5's ``3_place.odb`` with the flow of this branch on four threads. The tree
+itself came out the same as run5's (same skew report), so the difference below is the chain order alone::
+
+   [INFO FLW-0224] lockup latch scan_lockup_7 in chain 7 ahead of regs/slot_const\[330\]$_SDFFE_PN0P_
+   [INFO FLW-0225] scan chains re-ordered down the clock trees: 12161 of 12884 links within a leaf
+   [INFO FLW-0226] 22 buffers without loads removed
+   [INFO RSZ-0046] Found 1380 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2705 hold buffers.
+
+=============================================  ================  ================
+figure at the tree stage                       run5              re-ordered
+=============================================  ================  ================
+scan links within a leaf                       6,708 of 12,883   12,161 of 12,883
+endpoints under the hold margin (RSZ-0046)     4,607             1,380
+hold buffers                                   8,092             2,705
+of which ending on scan inputs                 5,936             263
+hold buffer area, um2                          589.91            197.19
+standard cells as sign-off counts them, um2    13,213.87         12,819.64
+worst setup slack, ps (SS)                     +15.80            +12.01
+worst hold slack, ps (FF)                      +12.82            +13.17
+wire length (HPWL) after repair, um            521,830           516,007
+hold and setup repair, s                       360               106
+=============================================  ================  ================
+
+The re-order took 5,387 buffers and 392.7 um2 out of the tree stage, which is 172,384 cells over the 32
+copies. Of the buffers left on shift links, 222 sit on the 722 links that still join two leaves and 36 on links
+within a leaf. The functional classes moved little (1,916 buffers on D pins and 234 on SRAM pins in run5,
+2,169 and 263 here), and part of the rise is buffers that run5 had shared between a scan input and functional
+loads.
+
+Setup at the tree stage came out 3.8 ps lower, at +12.01 ps, still above the 10 ps setup margin. Before repair
+the worst setup path was -17.6 ps against -12.1 ps in run5, on the same endpoint
+(``issue/fill_stage_data[67]``), and the cause of the difference was not looked into.
+
+The shift test (``tests/scan/run.sh``) ran on a netlist written from the trial's ``4_cts.odb``, with the
+``scan_chains.txt`` that the hook wrote::
+
+   SCAN PASS: 8 chains, 1028 bits compared
+   wrong chain length fails, as it must
+   2 passed, 0 failed
+
+The chain trace of the floorplan check was not run on the trial.
+
+Not run: global routing, detailed routing, the ECO and sign-off on the re-ordered layout, so the 543 buffers
+of global routing and the sign-off hold and setup figures have no counterpart yet. The margin of 13 ps was not
+trialled.
+
+Recommendation
+--------------
+
+The re-order goes into the flow (``ROP_SCAN_REORDER=1`` in ``flow/config.mk``) once a run through sign-off
+has confirmed the setup figure and the shift test on the final netlist. The margin can come down to 13 ps at
+the same time, in a run of its own so that the two effects stay apart.

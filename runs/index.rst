@@ -25,6 +25,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `run4`_                    clean, sign-off      +6.4      0          +5.2      0         0    11,415.8    4550c77
 `clock-trials`_            tree, global route   +10.3     n/a        +12.7     n/a       n/a  11,415.8    4550c77
 `run5`_                    clean, one command   +6.4      0          +5.2      0         0    11,415.8    4550c77
+`hold-reorder`_            tree                 +12.0     0          +13.2     n/a       n/a  11,415.8    4550c77
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -38,3 +39,4 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _run4: run4.rst
 .. _clock-trials: clock.rst
 .. _run5: run5.rst
+.. _hold-reorder: hold.rst
