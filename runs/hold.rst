@@ -160,7 +160,13 @@ The shift test (``tests/scan/run.sh``) ran on a netlist written from the trial's
    wrong chain length fails, as it must
    2 passed, 0 failed
 
-The chain trace of the floorplan check was not run on the trial.
+The floorplan check (``scripts/check_floorplan.tcl``) on the same database walked every chain from port to
+port::
+
+   PASS  chains: lengths 1612 1612 1612 1612 1611 1611 1611 1611, 0 scan flops on no chain, 0 on two
+
+The hook that ran in this trial lacked a guard, added since, against visiting a net after it was removed. The
+guarded hook gave the same order and removals on run5's ``4_cts.odb``.
 
 Not run: global routing, detailed routing, the ECO and sign-off on the re-ordered layout, so the 543 buffers
 of global routing and the sign-off hold and setup figures have no counterpart yet. The margin of 13 ps was not
