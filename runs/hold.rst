@@ -86,7 +86,10 @@ corner and reports +5.17 ps, and sign-off reports +5.175 ps on the same endpoint
 The margin therefore has to cover only the change from the parasitics that the repair estimated to the
 extracted ones. ``scripts/hold_slacks.tcl`` gave the FF hold slack of every endpoint within 50 ps at the tree
 stage (placement parasitics, +12.82 ps worst, as the flow's log) and on the final layout (SPEF), and the two
-were compared endpoint by endpoint, for the 7,022 endpoints under 20 ps at the tree stage:
+were compared endpoint by endpoint, for the 7,022 endpoints under 20 ps at the tree stage. Both readings used
+the constraints that the flow wrote with each database (``4_cts.sdc``, ``6_1_fill.sdc``). The functional
+constraints read afresh put the tree stage at +8.11 ps instead. They set the port budgets from the clock
+arrivals at the time they are read, which is the likely cause, but this was not checked.
 
 ==================  =========  ==========  ==============  ======
 endpoints           count      worst loss  99th percentile median
