@@ -71,9 +71,7 @@ while {$stages < 24} {
 }
 detailed_placement
 
-if {[info exists ::env(ROP_SCAN_REORDER)] && $::env(ROP_SCAN_REORDER)} {
-  source $::env(FLOW_DIR)/scan_reorder.tcl
-}
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # port budgets after the tree
 # The constraints count every port budget from the mean clock arrival at the registers, which only exists once

@@ -54,8 +54,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/after_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_netlist.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export ROP_SCAN_EN_FREE = 1
-# ROP_SCAN_REORDER=1 orders each chain down the clock tree once it is built (flow/scan_reorder.tcl).
-export ROP_SCAN_REORDER ?= 0
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -72,7 +70,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_before.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# The tree stage's placement parasitics overstated FF hold by up to 11.7 ps against extraction in run5 (SRAM
+# inputs), so the margin covers that loss with 2 ps for the changed tree.
+export HOLD_SLACK_MARGIN = 14
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -112,7 +112,7 @@ Chain order after the tree
 --------------------------
 
 ``flow/scan_reorder.tcl`` orders the chains again once the tree is built, ahead of the hold repair in
-``flow/clock_tree_after.tcl``, when ``ROP_SCAN_REORDER=1``. It walks down each clock tree from its port,
+``flow/clock_tree_after.tcl``. It walks down each clock tree from its port,
 ``core_clk`` first and then ``cfg_clk``, visiting the nearest child first and, under each leaf, the flops in
 nearest-neighbour order. The walk is cut into eight chains of the stitch's lengths (1,611 and 1,612 flops),
 each chain keeps its scan-in port, its scan-out port buffer and its entry in ``scan_chains.txt``, and the
@@ -175,9 +175,10 @@ Not run: global routing, detailed routing, the ECO and sign-off on the re-ordere
 of global routing and the sign-off hold and setup figures have no counterpart yet. The margin of 13 ps was not
 trialled.
 
-Recommendation
---------------
+Taken into the flow
+-------------------
 
-The re-order goes into the flow (``ROP_SCAN_REORDER=1`` in ``flow/config.mk``) once a run through sign-off
-has confirmed the setup figure and the shift test on the final netlist. The margin can come down to 13 ps at
-the same time, in a run of its own so that the two effects stay apart.
+The re-order is part of the tree stage from the commit that follows this record, together with the branch
+buffer moves and the bank gates of ``clock.rst``, and the hold margin is 14 ps: the worst loss measured above
+(11.7 ps) and 2 ps for the changed tree. The whole run that follows at LANES 3 is the first to take all three
+through sign-off, so the two effects are not separated there.
