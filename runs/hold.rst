@@ -104,9 +104,9 @@ endpoints between 12.8 and 15 ps, and the worst endpoint at sign-off is the SRAM
 16.82 to 5.17 ps. So the margin buys 15 - 11.65 = 3.35 ps above the largest loss measured here, and the
 +5.17 ps at sign-off is that plus the 1.8 ps by which this pin cleared the margin at the tree stage.
 
-A margin of 13 ps covers the worst loss measured here with 1.3 ps to spare, and is proposed. It was not
-trialled, and the number of buffers that the lower margin saves was not measured. The SRAM inputs lose the
-most, and a larger margin for them alone would let the flops' margin come down further.
+A margin of 13 ps covers the worst loss measured here with 1.3 ps to spare, and is proposed. At the tree
+stage it saves 432 buffers on top of the re-order below, but it has not been taken to sign-off. The SRAM
+inputs lose the most, and a larger margin for them alone would let the flops' margin come down further.
 
 Chain order after the tree
 --------------------------
@@ -131,20 +131,20 @@ itself came out the same as run5's (same skew report), so the difference below i
    [INFO RSZ-0046] Found 1380 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 2705 hold buffers.
 
-=============================================  ================  ================
-figure at the tree stage                       run5              re-ordered
-=============================================  ================  ================
-scan links within a leaf                       6,708 of 12,883   12,161 of 12,883
-endpoints under the hold margin (RSZ-0046)     4,607             1,380
-hold buffers                                   8,092             2,705
-of which ending on scan inputs                 5,936             263
-hold buffer area, um2                          589.91            197.19
-standard cells as sign-off counts them, um2    13,213.87         12,819.64
-worst setup slack, ps (SS)                     +15.80            +12.01
-worst hold slack, ps (FF)                      +12.82            +13.17
-wire length (HPWL) after repair, um            521,830           516,007
-hold and setup repair, s                       360               106
-=============================================  ================  ================
+=============================================  ================  ================  =================
+figure at the tree stage                       run5              re-ordered        re-ordered, 13 ps
+=============================================  ================  ================  =================
+scan links within a leaf                       6,708 of 12,883   12,161 of 12,883  12,161 of 12,883
+endpoints under the hold margin (RSZ-0046)     4,607             1,380             1,157
+hold buffers                                   8,092             2,705             2,273
+of which ending on scan inputs                 5,936             263               110
+hold buffer area, um2                          589.91            197.19            165.70
+standard cells as sign-off counts them, um2    13,213.87         12,819.64         12,788.15
+worst setup slack, ps (SS)                     +15.80            +12.01            +11.45
+worst hold slack, ps (FF)                      +12.82            +13.17            +11.83
+wire length (HPWL) after repair, um            521,830           516,007           515,689
+hold and setup repair, s                       360               106               113
+=============================================  ================  ================  =================
 
 The re-order took 5,387 buffers and 392.7 um2 out of the tree stage, which is 172,384 cells over the 32
 copies. Of the buffers left on shift links, 222 sit on the 722 links that still join two leaves and 36 on links
@@ -171,13 +171,18 @@ port::
 The hook that ran in this trial lacked a guard, added since, against visiting a net after it was removed. The
 guarded hook gave the same order and removals on run5's ``4_cts.odb``.
 
-Not run: global routing, detailed routing, the ECO and sign-off on the re-ordered layout, so the 543 buffers
-of global routing and the sign-off hold and setup figures have no counterpart yet. The margin of 13 ps was not
-trialled.
+A second tree was built the same way, with the guarded hook and ``HOLD_SLACK_MARGIN=13``, on three threads
+(last column). The lower margin took another 432 buffers out, 16% of what the re-order left, and setup and
+hold at the tree stage ended 0.6 and 1.3 ps lower.
+
+Not run: global routing, detailed routing, the ECO and sign-off on either re-ordered tree, so the 543 buffers
+of global routing and the sign-off hold and setup figures have no counterpart yet.
 
 Recommendation
 --------------
 
 The re-order goes into the flow (``ROP_SCAN_REORDER=1`` in ``flow/config.mk``) once a run through sign-off
-has confirmed the setup figure and the shift test on the final netlist. The margin can come down to 13 ps at
-the same time, in a run of its own so that the two effects stay apart.
+has confirmed the setup figure and the shift test on the final netlist. It removes two thirds of the tree
+stage's hold buffers at no cost in wire. The margin comes down to 13 ps in the same run, whose sign-off hold
+should then land near +1.3 ps on the SRAM pin that sets it today. If it lands below zero, the margin goes
+back to 15 ps and the re-order stays.
