@@ -127,10 +127,10 @@ model:
 	$(MAKE) --no-print-directory -f formal/model.mk
 
 units:
-	sh tests/units/run.sh
+	bash tests/units/run.sh
 
 fma:
-	sh tests/fma/run.sh
+	bash tests/fma/run.sh
 
 xprop:
 	@test -f tests/xprop/run.sh || { echo "xprop: tests/xprop/run.sh is missing"; exit 1; }
