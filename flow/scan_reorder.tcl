@@ -252,7 +252,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$lockup findITerm D] disconnect
       [$lockup findITerm D] connect $previous_net
       set previous_net [[$lockup findITerm Q] getNet]
-      $lockup setLocation {*}[$inst getLocation]
+
+      # The latch hangs on the leaf of the flop that launches into it and sits beside that flop. Left on its old
+      # leaf, it was clocked over 100 um of wire and was the latest core_clk sink at both corners.
+      set launch [lindex $walk_order $position-1]
+      [$lockup findITerm CLK] disconnect
+      [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      $lockup setLocation {*}[$launch getLocation]
       utl::info FLW 224 "lockup latch [$lockup getName] in chain $chain ahead of [$inst getName]"
     }
     if {$position > $start && [clock_of $inst] eq [clock_of [lindex $walk_order $position-1]]} {

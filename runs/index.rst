@@ -26,6 +26,9 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `clock-trials`_            tree, global route   +10.3     n/a        +12.7     n/a       n/a  11,415.8    4550c77
 `run5`_                    clean, one command   +6.4      0          +5.2      0         0    11,415.8    4550c77
 `hold-reorder`_            tree                 +12.0     0          +13.2     n/a       n/a  11,415.8    4550c77
+`synth-lanes`_             synthesis            n/a       n/a        n/a       n/a       n/a  11,211.7    768a917
+`lanes3-first`_            detailed placement   -64.6     -4,673.0   n/a       62.5      n/a  11,211.7    768a917
+`lanes3`_                  tree                 +9.5      n/a        +14.7     44.9      n/a  11,211.7    3f54916
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -40,3 +43,6 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _clock-trials: clock.rst
 .. _run5: run5.rst
 .. _hold-reorder: hold.rst
+.. _synth-lanes: synthesis.rst
+.. _lanes3-first: lanes3.rst
+.. _lanes3: lanes3.rst

@@ -1,0 +1,68 @@
+Layout at LANES 3
+=================
+
+``LANES`` was set to 3 by the sizing rule (``synthesis.rst``, Lane count), and the block was laid out again at
+that size. The outline follows from the placed area as before, and the floorplan scripts are unchanged: the
+banks, channels and strips are set by the ports and the bank pins, and no region depends on the lane count.
+
+Outline
+-------
+
+A first placement ran on an outline of 189.378 x 173.88 um, sized from the synthesized area (11,211.7 um2) and
+the ratio of placed to synthesized area at LANES 4 (1.066). It placed 12,027.8 um2 of standard cells, which
+sets the outline at 48% of the free area to 190.296 x 173.88 um (derivation in the specification's Outline
+section). The second placement, on that outline, is the one judged below. Both ran in clean checkouts of the
+commits named in ``index.rst`` on six threads.
+
+Placement
+---------
+
+=================================  ===================  ===================
+figure                             LANES 4 (run5)       LANES 3
+=================================  ===================  ===================
+outline, um                        192.024 x 173.88     190.296 x 173.88
+placed standard cells, um2         12,141.2             12,022.1
+utilization of the free area       47.9%                48.0%
+global placer's routing overflow   37.1                 44.9
+worst setup slack at SS, ps        +53.1                -76.9
+TNS at SS, ps                      0                    -4,566
+=================================  ===================  ===================
+
+Slack is that of ideal clocks with placement parasitics, before any timing repair. The floorplan check passed
+on the legalized placement (outline, banks, orientation, channels, keep-outs, utilization, pins, layers and
+chains of 1,577 and 1,576 flops).
+
+The density of each region at global placement (``scripts/region_density.tcl``):
+
+=================  ========  =========  =======  ============================================
+region             free um2  cells um2  density  units by area, um2
+=================  ========  =========  =======  ============================================
+west strip         4,965     2,260      45.5%    intake 1,763, regs 447
+south bank row     2,081     1,063      51.1%    lanes 747, tile 161, regs 92
+middle band        10,963    5,929      54.1%    issue 2,491, lanes 1,404, intake 1,226, operand_net 674
+north bank row     2,081     873        41.9%    issue 793, intake 45, tile 31
+east strip         4,965     1,897      38.2%    lanes 1,187, tile 403, intake 237
+=================  ========  =========  =======  ============================================
+
+The worst paths at LANES 3 are new. They start at the front of the issue queue and pass the channel packing
+of ``rop_issue`` (``lane_second``, which says which lane's job belongs to the second pixel of an issue
+cycle) before they fan out to the 32 bits of each lane's operand registers (``p1_src``, ``p1_fs``,
+``p1_fd``)::
+
+   Startpoint: issue/front0[0]$_SDFF_PN0_
+   Endpoint: issue/p1_fd[19]$_DFF_P_
+   -76.94   slack (VIOLATED)
+
+About 630 ps of each such path is logic up to ``lane_second``, and the rest is a buffer tree of fanout 17 to
+32 that the placement's design repair built from ``BUFx2`` and ``BUFx3`` cells, with slews up to 114 ps. At
+LANES 4 a pixel always fills the four lanes, and this logic does not exist.
+
+The miss is outside 5% of the period (55.6 ps), so a setup repair was tried on the first placement, with
+the flow's own ``repair_timing`` and a 10 ps margin, before the tree was built on it. It met the margin with
+102 resizes (88 of them to SLVT) and one buffer::
+
+   [INFO RSZ-0051] Resized 102 instances: 14 up, 0 up match, 0 down, 88 VT
+   worst slack max 10.17
+   tns max 0.00
+
+The floorplan was therefore kept, and the repair after the tree is left to meet the paths as at LANES 4.
