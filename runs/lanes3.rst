@@ -66,3 +66,37 @@ the flow's own ``repair_timing`` and a 10 ps margin, before the tree was built o
    tns max 0.00
 
 The floorplan was therefore kept, and the repair after the tree is left to meet the paths as at LANES 4.
+
+Clock tree
+----------
+
+The tree was built twice on the judged placement, on four and six threads: once with the flow of commit
+3f54916 (the LANES 4 tree stage), and once with that of commit 3e5bffd, which adds the branch buffer moves and
+bank gates of ``clock.rst``, the chain re-order of ``hold.rst`` and a hold margin of 14 ps. Arrivals were read
+at global route (``scripts/clock_arrivals.tcl`` with ``ROP_SPEF=global``, ``scripts/clock_stages.py``).
+
+==========================================  ==================  ==================
+figure                                      3f54916             3e5bffd
+==========================================  ==================  ==================
+worst setup slack after repair, ps (SS)     +9.5                +8.8
+worst hold slack after repair, ps (FF)      +14.7               +14.0
+hold buffers                                6,495               2,569
+branch buffers moved                        none                55 of 227
+delay stages ahead of the bank gates        none                36
+chain links within a leaf                   not counted         11,901 of 12,605
+core_clk spread at FF, ps                   49.0                39.2
+scan flops alone at FF, ps                  219.5 to 259.0      224.9 to 252.3
+SRAM clock pins at FF, ps                   210.0 to 221.9      227.0 to 232.8
+core_clk spread at SS, ps                   40.3                55.1
+==========================================  ==================  ==================
+
+With the new tree stage the scan flops spread 27.4 ps at FF. The spread of 39.2 ps and the SS spread of 55.1 ps
+are set by one sink, the lockup latch of chain 7 (264.1 ps at FF, 462.3 ps at SS). The re-order moved it to
+the core_clk end of chain 7 but left its clock pin on its old leaf, over 100 um of wire away. The re-order now
+connects the latch to the leaf of the flop that launches into it and places it beside that flop (commit
+345484c, tried alone on this tree database). The whole run that follows was started from commit 3e5bffd, before
+that change, so its latch is still on the far leaf.
+
+The setup repair needed 1,075 and 1,251 iterations at the tree stage to reach its 10 ps margin, against 59
+endpoints and 30 resizes at LANES 4, because the packing paths above start 100 ps short once the clock is
+propagated.
