@@ -28,7 +28,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `hold-reorder`_            tree                 +12.0     0          +13.2     n/a       n/a  11,415.8    4550c77
 `synth-lanes`_             synthesis            n/a       n/a        n/a       n/a       n/a  11,211.7    768a917
 `lanes3-first`_            detailed placement   -64.6     -4,673.0   n/a       62.5      n/a  11,211.7    768a917
-`lanes3`_                  tree                 +9.5      n/a        +14.7     44.9      n/a  11,211.7    3f54916
+`lanes3`_                  global route         -12.4     -29.1      met       0         n/a  11,211.7    3f54916
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst

@@ -100,3 +100,21 @@ that change, so its latch is still on the far leaf.
 The setup repair needed 1,075 and 1,251 iterations at the tree stage to reach its 10 ps margin, against 59
 endpoints and 30 resizes at LANES 4, because the packing paths above start 100 ps short once the clock is
 propagated.
+
+Global route
+------------
+
+The tree of commit 3f54916 was routed globally with the flow's layer settings. No layer overflowed, and the
+use was 49.7% of M2, 44.8% of M3, 27.5% of M4 and under 20% above. The repair at global route started at
+-31.3 ps with 445 endpoints short of the 10 ps margin, stalled near -15 ps for several hundred iterations, and
+ended at +1.9 ps after 1,326 seconds, with 356 hold buffers. After the incremental route that follows, the
+stage report read::
+
+   tns max -29.11
+   worst slack max -12.37
+   Startpoint: issue/front0[1]$_SDFF_PN0_
+   Endpoint: issue/p1_fs[25]$_DFF_P_
+
+At LANES 4 the same report read +10.8 ps (run5). The miss is within 5% of the period, but the packing paths
+are the ones that detailed routing and extraction then decide. The whole run was started before this figure
+was known.
