@@ -307,27 +307,81 @@ module rop_issue
   end
 
   // lane assignment
+  // the count logic settles late and each lane select drives every operand bit, so the picks are decoded once
+  // and choose among operands and job details looked up from slot_a and slot_b alone
   logic [LANES-1:0]       lane_take;
+  logic [LANES-1:0]       lane_first;
   logic [LANES-1:0]       lane_second;
+  logic [LANES-1:0]       lane_rest;
+  logic [LANES-1:0][3:0]  second_channel;
   logic [1:0]             lane_channel [LANES];
+  logic [1:0]             first_channel [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_take[l] = 1'b0;
-      lane_second[l] = 1'b0;
+      first_channel[l] = start_a + 2'(l);
+      lane_first[l] = SPLIT_WORDS && issue_a && 4'(l) < count_a;
+      lane_second[l] = SPLIT_WORDS && !lane_first[l] && issue_b && 4'(l) < count_a + count1;
+      lane_rest[l] = !lane_first[l] && !lane_second[l];
+      lane_take[l] = SPLIT_WORDS ? lane_first[l] || lane_second[l] : issue_a;
+      second_channel[l] = '0;
+      for (int k = 0; k <= l && k < 4; k++)
+        second_channel[l][k] = lane_second[l] && count_a == 4'(l - k);
       lane_channel[l] = 2'(l);
-      if (!SPLIT_WORDS) begin
-        lane_take[l] = issue_a;
-      end else if (issue_a && 4'(l) < count_a) begin
-        lane_take[l] = 1'b1;
-        lane_channel[l] = start_a + 2'(l);
-      end else if (issue_b && 4'(l) < count_a + count1) begin
-        lane_take[l] = 1'b1;
-        lane_second[l] = 1'b1;
+      if (lane_first[l])
+        lane_channel[l] = first_channel[l];
+      else if (lane_second[l])
         lane_channel[l] = 2'(4'(l) - count_a);
-      end
     end
   end
+
+  // pixel lookups
+  logic [3:0]              left_a;
+  logic [3:0]              left_b;
+  logic                    live_a;
+  logic                    live_b;
+  logic [ENTRY_BITS-1:0]   hit_a;
+  logic [ENTRY_BITS-1:0]   hit_b;
+
+  assign left_a = queue_remaining[slot_a] & ~take_a;
+  assign left_b = queue_remaining[slot_b] & ~take_b;
+  assign hit_a = queue_hit[slot_a];
+  assign hit_b = queue_hit[slot_b];
+  assign live_a = queue_hit_valid[slot_a] && entry_busy[hit_a] && entry_issued[hit_a];
+  assign live_b = queue_hit_valid[slot_b] && entry_busy[hit_b] && entry_issued[hit_b];
+
+  // job details of one lane pick
+  localparam int DETAIL_BITS = LANE_BITS + 5;
+
+  function automatic logic [DETAIL_BITS-1:0] job_details(input logic live, input logic [4:0] age,
+                                                         input logic [3:0] late_channels, input logic hit_fp16,
+                                                         input logic [3:0][LANE_BITS-1:0] lanes,
+                                                         input logic [3:0] waited, input logic pixel_fp16,
+                                                         input logic [3:0] left, input logic [1:0] channel,
+                                                         input logic [LANE_BITS-1:0] own_lane);
+    logic                 late;
+    logic [4:0]           gap;
+    logic                 word_late;
+    logic                 forward;
+    logic                 hold;
+    logic                 late_hit;
+    logic                 pixel_last;
+    logic                 word_last;
+    logic [LANE_BITS-1:0] source;
+
+    late = SPLIT_WORDS && late_channels[channel];
+    gap = age - (late ? 5'd2 : 5'd0);
+    word_late = SPLIT_WORDS && (hit_fp16 ? |late_channels
+                                           : (channel[1] ? |late_channels[3:2] : |late_channels[1:0]));
+    forward = live && (gap == 5'd6 || (gap == 5'd8 && !late && word_late));
+    hold = live && gap == 5'd8;
+    late_hit = live && gap != 5'd6 && waited[channel];
+    pixel_last = !SPLIT_WORDS || left == 4'b0000;
+    word_last = !SPLIT_WORDS || (pixel_fp16 ? left == 4'b0000
+                                            : (channel[1] ? left[3:2] == 2'b00 : left[1:0] == 2'b00));
+    source = SPLIT_WORDS ? lanes[channel] : own_lane;
+    job_details = {source, late_hit, word_last, pixel_last, hold, forward};
+  endfunction
 
   // per-lane job details
   logic [LANES-1:0]                 job_word_last;
@@ -338,34 +392,30 @@ module rop_issue
   logic [LANES-1:0]                 job_late_hit;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [QUEUE_BITS-1:0] slot;
-      logic [1:0]            channel;
-      logic [3:0]            left;
-      logic                  hit_valid;
-      logic [ENTRY_BITS-1:0] hit;
-      logic                  live;
-      logic                  late;
-      logic [4:0]            gap;
-      logic                  word_late;
+    logic [3:0][LANE_BITS-1:0] lanes_a;
+    logic [3:0][LANE_BITS-1:0] lanes_b;
 
-      slot = lane_second[l] ? slot_b : slot_a;
-      channel = lane_channel[l];
-      left = queue_remaining[slot] & ~(lane_second[l] ? take_b : take_a);
-      job_pixel_last[l] = !SPLIT_WORDS || left == 4'b0000;
-      job_word_last[l] = !SPLIT_WORDS || (queue_fp16[slot] ? left == 4'b0000
-                                          : (channel[1] ? left[3:2] == 2'b00 : left[1:0] == 2'b00));
-      hit_valid = queue_hit_valid[slot];
-      hit = queue_hit[slot];
-      live = hit_valid && entry_busy[hit] && entry_issued[hit];
-      late = SPLIT_WORDS && entry_late[hit][channel];
-      gap = entry_age[hit] - (late ? 5'd2 : 5'd0);
-      word_late = SPLIT_WORDS && (entry_fp16[hit] ? |entry_late[hit]
-                                                  : (channel[1] ? |entry_late[hit][3:2] : |entry_late[hit][1:0]));
-      job_forward[l] = live && (gap == 5'd6 || (gap == 5'd8 && !late && word_late));
-      job_hold[l] = live && gap == 5'd8;
-      job_source[l] = SPLIT_WORDS ? entry_lane[hit][channel] : LANE_BITS'(l);
-      job_late_hit[l] = live && gap != 5'd6 && queue_waited[slot][channel];
+    for (int c = 0; c < 4; c++) begin
+      lanes_a[c] = entry_lane[hit_a][c];
+      lanes_b[c] = entry_lane[hit_b][c];
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      logic [DETAIL_BITS-1:0] details;
+
+      details = {DETAIL_BITS{lane_first[l]}}
+                & job_details(live_a, entry_age[hit_a], entry_late[hit_a], entry_fp16[hit_a], lanes_a,
+                              queue_waited[slot_a], queue_fp16[slot_a], left_a, first_channel[l], LANE_BITS'(l));
+      details = details
+                | {DETAIL_BITS{lane_rest[l]}}
+                  & job_details(live_a, entry_age[hit_a], entry_late[hit_a], entry_fp16[hit_a], lanes_a,
+                                queue_waited[slot_a], queue_fp16[slot_a], left_a, 2'(l), LANE_BITS'(l));
+      for (int k = 0; k <= l && k < 4; k++)
+        details = details
+                  | {DETAIL_BITS{second_channel[l][k]}}
+                    & job_details(live_b, entry_age[hit_b], entry_late[hit_b], entry_fp16[hit_b], lanes_b,
+                                  queue_waited[slot_b], queue_fp16[slot_b], left_b, 2'(k), LANE_BITS'(l));
+      {job_source[l], job_late_hit[l], job_word_last[l], job_pixel_last[l], job_hold[l], job_forward[l]} = details;
     end
   end
 
@@ -473,10 +523,13 @@ module rop_issue
       entry_age[queue_entry[slot_b]] <= 5'd1;
       entry_late[queue_entry[slot_b]] <= ~take_b;
     end
-    if (SPLIT_WORDS)
+    if (SPLIT_WORDS && issue_phase)
       for (int l = 0; l < LANES; l++)
-        if (issue_phase && lane_take[l])
-          entry_lane[queue_entry[lane_second[l] ? slot_b : slot_a]][lane_channel[l]] <= LANE_BITS'(l);
+        for (int e = 0; e < FLIGHT_ENTRIES; e++)
+          for (int c = 0; c < 4; c++)
+            if (lane_first[l] && queue_entry[slot_a] == ENTRY_BITS'(e) && first_channel[l] == 2'(c)
+                || second_channel[l][c] && queue_entry[slot_b] == ENTRY_BITS'(e))
+              entry_lane[e][c] <= LANE_BITS'(l);
   end
 
   // issue register and job records
@@ -532,18 +585,54 @@ module rop_issue
   end
 
   // pass 1 operands
+  function automatic logic [31:0] second_word(input logic [127:0] words, input logic [3:0] pick);
+    second_word = '0;
+    for (int k = 0; k < 4; k++)
+      second_word = second_word | {32{pick[k]}} & words[32*k +: 32];
+  endfunction
+
+  function automatic logic [2:0] second_op(input logic [11:0] ops, input logic [3:0] pick);
+    second_op = '0;
+    for (int k = 0; k < 4; k++)
+      second_op = second_op | {3{pick[k]}} & ops[3*k +: 3];
+  endfunction
+
+  logic [127:0] src_a;
+  logic [127:0] src_b;
+  logic [127:0] fs_a;
+  logic [127:0] fs_b;
+  logic [127:0] fd_a;
+  logic [127:0] fd_b;
+  logic [11:0]  op_a;
+  logic [11:0]  op_b;
+
+  assign src_a = queue_src[slot_a];
+  assign src_b = queue_src[slot_b];
+  assign fs_a = queue_fs[slot_a];
+  assign fs_b = queue_fs[slot_b];
+  assign fd_a = queue_fd[slot_a];
+  assign fd_b = queue_fd[slot_b];
+  assign op_a = queue_op[slot_a];
+  assign op_b = queue_op[slot_b];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic [QUEUE_BITS-1:0] slot;
-      logic [1:0]            channel;
-      slot = lane_second[l] ? slot_b : slot_a;
-      channel = lane_channel[l];
-      p1_fp16[l] <= queue_fp16[slot];
-      p1_op[l] <= queue_op[slot][3*channel +: 3];
-      p1_clamp[l] <= queue_clamp[slot];
-      p1_src[l] <= queue_src[slot][32*channel +: 32];
-      p1_fs[l] <= queue_fs[slot][32*channel +: 32];
-      p1_fd[l] <= queue_fd[slot][32*channel +: 32];
+      logic [1:0] first;
+      first = first_channel[l];
+      p1_fp16[l] <= lane_second[l] ? queue_fp16[slot_b] : queue_fp16[slot_a];
+      p1_clamp[l] <= lane_second[l] ? queue_clamp[slot_b] : queue_clamp[slot_a];
+      p1_op[l] <= {3{lane_first[l]}} & op_a[3*first +: 3]
+                  | {3{lane_rest[l]}} & op_a[3*l +: 3]
+                  | second_op(op_b, second_channel[l]);
+      p1_src[l] <= {32{lane_first[l]}} & src_a[32*first +: 32]
+                   | {32{lane_rest[l]}} & src_a[32*l +: 32]
+                   | second_word(src_b, second_channel[l]);
+      p1_fs[l] <= {32{lane_first[l]}} & fs_a[32*first +: 32]
+                  | {32{lane_rest[l]}} & fs_a[32*l +: 32]
+                  | second_word(fs_b, second_channel[l]);
+      p1_fd[l] <= {32{lane_first[l]}} & fd_a[32*first +: 32]
+                  | {32{lane_rest[l]}} & fd_a[32*l +: 32]
+                  | second_word(fd_b, second_channel[l]);
     end
   end
 
