@@ -224,7 +224,6 @@ module rop_issue
     done0 = 1'b0;
     done1 = 1'b0;
     fill_issue = 1'b0;
-    fill_front = front0;
 
     if (issue_phase && front0_valid) begin
       if (queue_fill[front0]) begin
@@ -257,7 +256,6 @@ module rop_issue
           issue1 = 1'b1;
           done1 = 1'b1;
           fill_issue = 1'b1;
-          fill_front = front1;
         end
       end else if (!(issue0 && !queue_fill[front0] && overlap) && !producer_ahead) begin
         open = 1'b1;
@@ -274,6 +272,10 @@ module rop_issue
     end
   end
 
+  // A beat issues from front1 only behind a pixel at front0, so the beat's slot follows from queue_fill alone.
+  // The read index then differs from the packing result only in cycles without fill_taken, whose read data
+  // is not loaded.
+  assign fill_front = queue_fill[front0] ? front0 : front1;
   assign fill_read_index = queue_fill_index[fill_front];
   assign fill_taken = fill_issue;
 
