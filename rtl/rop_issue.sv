@@ -657,39 +657,38 @@ module rop_issue
   end
 
   // bank requests for the next cycle
+  // each bank ORs its requests directly, since a write through a computed bank index built one select chain
+  // across all six lane requests
   always_comb begin
-    bank_ce = '0;
-    bank_we = '0;
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
+      bank_ce[b] = 1'b0;
+      bank_we[b] = 1'b0;
       bank_addr[b] = '0;
 
-    for (int l = 0; l < LANES; l++) begin
-      logic       which;
-      logic [2:0] bank;
+      for (int l = 0; l < LANES; l++) begin
+        logic read;
+        logic write;
+        logic read_which;
+        logic write_which;
 
-      which = PIXELS == 2 && record_second[6][l];
-      bank = job_bank(record_fp16[6], record_bank[6], record_second[6][l], record_channel[6][l]);
-      if (record_valid[6][l] && !record_forward[6][l]) begin
-        bank_ce[bank] = 1'b1;
-        bank_addr[bank] = bank_addr[bank] | record_addr[6][which];
+        read_which = PIXELS == 2 && record_second[6][l];
+        write_which = PIXELS == 2 && record_second[13][l];
+        read = record_valid[6][l] && !record_forward[6][l]
+               && job_bank(record_fp16[6], record_bank[6], record_second[6][l], record_channel[6][l]) == 3'(b);
+        write = record_valid[13][l] && record_word_last[13][l]
+                && job_bank(record_fp16[13], record_bank[13], record_second[13][l], record_channel[13][l]) == 3'(b);
+        bank_ce[b] = bank_ce[b] || read || write;
+        bank_we[b] = bank_we[b] || write;
+        bank_addr[b] = bank_addr[b] | {8{read}} & record_addr[6][read_which]
+                       | {8{write}} & record_addr[13][write_which];
       end
 
-      which = PIXELS == 2 && record_second[13][l];
-      bank = job_bank(record_fp16[13], record_bank[13], record_second[13][l], record_channel[13][l]);
-      if (record_valid[13][l] && record_word_last[13][l]) begin
-        bank_ce[bank] = 1'b1;
-        bank_we[bank] = 1'b1;
-        bank_addr[bank] = bank_addr[bank] | record_addr[13][which];
+      if (fill_stage_valid && (3'(b) == fill_stage_bank || 3'(b) == (fill_stage_bank | 3'd1))) begin
+        bank_ce[b] = 1'b1;
+        bank_we[b] = 1'b1;
+        bank_addr[b] = bank_addr[b] | fill_stage_addr;
       end
     end
-
-    if (fill_stage_valid)
-      for (int b = 0; b < BANKS; b++)
-        if (3'(b) == fill_stage_bank || 3'(b) == (fill_stage_bank | 3'd1)) begin
-          bank_ce[b] = 1'b1;
-          bank_we[b] = 1'b1;
-          bank_addr[b] = bank_addr[b] | fill_stage_addr;
-        end
   end
 
   // destination select for the next cycle
