@@ -170,7 +170,7 @@ Trial
 -----
 
 The flow of commit b7dd7b0, with the tree hooks of 3e5bffd and the latch fix of 345484c, ran from synthesis
-through the tree on three threads, and its tree database was read at global route as above. The two older
+to global route on three threads, and its tree database was also read at global route as above. The two older
 trees are those of the placement judged above, from the RTL before the fix.
 
 =============================================  ============  ============  ============
@@ -198,7 +198,7 @@ thousand iterations. At global route the record, bank address and ``entry_lane``
 +4.7 ps), but the worst operand paths shortened much less, to 1,019 to 1,049 ps from clock pin to data pin
 against 1,040 to 1,071 ps.
 
-Setup at global route is still not met. Of the 154 endpoints, 98 are operand registers and 52 are the fill
+The read at global route still fails. Of the 154 endpoints, 98 are operand registers and 52 are the fill
 stage registers, all from ``front0``, and four are intake registers behind the ``quad_valid`` port
 (-4.9 ps). The lane pick now enters the last gate::
 
@@ -217,13 +217,36 @@ slot selects of every operand bit (fanout 80 on its first buffer, 72 fF). These 
 tree database to its read at global route the worst slack fell by 63 ps, against 68 and 50 ps on the older
 trees.
 
+The flow's own global-route stage, with pin access, met the margin on this run where it had stalled on the
+3f54916 tree::
+
+   [INFO RSZ-0094] Found 260 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -48.354 | ...
+       final |       0 |      28 |        0 |      0 |     3 |    +0.0% |   10.751 | ...
+   [INFO RSZ-0051] Resized 28 instances: 3 up, 0 up match, 0 down, 25 VT
+   [INFO RSZ-0032] Inserted 92 hold buffers.
+
+=============================================  =================  =================
+global-route stage of the flow                 3f54916 tree       b7dd7b0
+=============================================  =================  =================
+setup at the start of the setup repair, ps     -38.2              -48.4
+endpoints under the 10 ps margin               445                260
+setup after the setup repair, ps               +1.9               +10.8
+cells resized, of them to SLVT                 602, 468           28, 25
+buffers inserted, cells cloned                 33, 17             0, 0
+hold buffers                                   356                92
+setup at the end of the stage, ps              -12.4              +10.8
+hold at the end of the stage, ps               +14.4              +14.0
+standard cells with taps at the end            103,143            94,121
+=============================================  =================  =================
+
 Not run
 -------
 
 No flow setting was tried (``ABC_CLOCK_PERIOD_IN_PS``, timing-driven placement weights, a setup repair at
-placement). The reads at global route skip pin access, and the flow's own global-route stage of this run,
-with its repair, did not finish within the trial. Nothing was routed in detail or signed off, and the flow
-was not run at LANES 4 with the fix.
+placement). The reads at global route skip pin access, and are more pessimistic than the flow's own stage. Nothing was
+routed in detail or signed off, and the flow was not run at LANES 4 with the fix.
 
-The next steps are a copy of the queue head register that drives only the slot selects of the operands, so
-that the pick logic keeps ``front0`` to itself, and then the global-route repair on what is left.
+On the 3f54916 tree the stage lost 14 ps after its setup repair, in the hold and power steps. On this run it
+lost nothing and ended at +10.8 ps with no setup or hold violation. A copy of the queue head register that drives only the slot
+selects of the operands would give the pick logic ``front0`` to itself and is the next change to try.
