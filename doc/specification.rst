@@ -77,13 +77,16 @@ The lane count is the one whose first synthesis, with the flow's own settings, c
      - 0.625
 
 Cells and area leave out the SRAMs.
-LANES 3 is nearest, by 200 cells, so the planned size is corrected to 92,000 cells.
+LANES 3 is nearest, by 200 cells, and is taken.
 The plan assumed that the lanes, the operand network and the factor stage would be about two thirds of the cells and the intake and issue units small.
 At LANES 3 the issue unit is 28% of the cells (25,868) and the intake 20% (18,318).
 The intake holds four 512-bit quads, the fill queue and the pixel sequencer, 3,576 flops in all.
 The issue unit holds the issue queue, the in-flight table with its address compare and the job records, and with three lanes it also packs channels that rotate over the lanes and selects split words from ``hold2_q``, 3,829 flops in all.
 These units do not shrink with the lane count, so removing the fourth lane saves 11,102 cells in the lanes and the operand network but adds 10,844 cells to the issue unit.
 The per-unit tables are in the synthesis run record.
+
+After the freeze, three timing changes to the issue unit (commits 8e833a2, 3d9532d and b7dd7b0) took it to 21,963 cells, and LANES 3 now synthesizes to 87,604 cells (10,819.4 um2).
+The planned size is therefore 88,000 cells.
 
 Tile organisation
 =================
@@ -848,6 +851,8 @@ The RTL was first frozen as of commit e4d6f73 at LANES 4.
 Commit 768a917 set LANES to 3 by the sizing rule above.
 The RTL is frozen again as of that commit, and the outline above is fixed with it.
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
+The timing changes to ``rop_issue`` above are such changes, made for the setup misses of the LANES 3 layout at global route.
+The outline stays as frozen, and the placed cells fill 46.1% of its free area after them, within two points of the 48% that sized it.
 
 Area by region
 ==============

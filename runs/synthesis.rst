@@ -172,3 +172,6 @@ operand network follows the lane count at all three sizes.
 
 LANES 3 is nearest the planned 52,000 cells, by 200 cells (0.2%) ahead of LANES 4, and is taken. Its peak rate is
 3/8 pixel a cycle, and the throughput goal is measured against that peak.
+
+After the freeze at LANES 3, three timing changes to ``rop_issue`` (``lanes3.rst``) took the issue unit to
+21,963 cells (2,706.0 um2) and the block to 87,604 cells and 10,819.4 um2 at LANES 3.
