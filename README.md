@@ -26,7 +26,7 @@ simulation at commit 0c98edf.
 |---|---|---|---|
 | `core_clk` at SS, setup | 1.111 ns, slack at least 0 | LANES 4: +6.35 ps. LANES 3: +8.8 ps at the tree stage, no routed figure yet | sign-off slack; flow log |
 | hold at FF | slack at least 0 | LANES 4: +5.2 ps | sign-off slack |
-| cells | at most 104,000 | LANES 3: 91,859 synthesized | synthesis |
+| cells | at most 104,000 | LANES 3: 87,612 synthesized (91,859 before the `rop_issue` timing changes) | synthesis |
 | throughput | at least 0.99 of peak | 1.00 at LANES 3 (375 pixels a kilocycle) | sign-off bench, goals |
 | die area | at most 33,390 um2 | LANES 3 outline: 33,089 um2 | `flow/config.mk` |
 | die aspect | at most 1.2 | LANES 3 outline: 1.094 (190.296 x 173.88 um) | `scripts/check_floorplan.tcl` |
@@ -59,8 +59,11 @@ Open:
 
 - The whole run at LANES 3 (`make signoff` from a clean checkout of commit 3e5bffd) is in progress. Its
   lockup latch is still clocked from its old leaf, fixed in commit 345484c after the run started.
-- Setup at LANES 3 is tight. The job packing of `rop_issue` adds paths that start 100 ps short at the tree
-  stage, and the repair at global route stalled near -15 ps in the first LANES 3 trial (`runs/lanes3.rst`).
+- Setup at LANES 3. The job packing of `rop_issue` added paths that started 100 ps short at the tree stage,
+  and the first LANES 3 layout ended global routing at -12.4 ps. Three timing changes to `rop_issue` (commits
+  8e833a2, 3d9532d, b7dd7b0, proved equivalent by Yosys and passing the bench at 3 and 4 lanes) brought a run
+  from synthesis to +10.8 ps at the end of global routing (`runs/lanes3.rst`). They have not yet been routed
+  in detail or signed off, and the whole run below predates them.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 16 of 40,731 compare
   points of the rtl check rested on random simulation at LANES 4.
 - Bench weaknesses and mutant survivors are listed in `tb/pending`: a pixel held too long is seen only where
