@@ -64,9 +64,7 @@
       "+test=core_reset +seed=1",
       "+test=cfg_reset +seed=1",
       "+test=commands +seed=1",
-      "+test=protocol +seed=1",
-      "+test=fill_bank_pair +seed=1",
-      "+test=format_fill +seed=1"
+      "+test=protocol +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

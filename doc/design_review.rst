@@ -125,9 +125,9 @@ Neither shows a fault, so the design is unchanged, and each case now has a run o
      - Single-pixel quads (mask 0001) into an FP32 tile at the peak rate with four lanes. Every pixel is pixel 0, so banks 0 and 1 take a blend read in every cycle of one parity and a blend write in every cycle of the other. A fill beat for pixel 0 of another quad might never find a write cycle while the stream lasts, and once the fill queue is full ``fill_ready`` would stay low for the six idle banks too.
      - none
      - No change. The beat is an item of the ordered stream and younger pixels cannot issue past it, so the writes to banks 0 and 1 end 14 cycles after the last older pixel issues and the beat issues then. At LANES 4 the fourth beat behind it was taken at most 27 cycles after it, and no beat waited more than 23 cycles at the fill port. The quads kept flowing at 368 pixels per 1000 cycles with one beat in eight on banks 0 and 1. LANES 3 and 5 gave 43 and 35 cycles. The bound is now stated under Fill ordering in the specification.
-     - fill_bank_pair run at LANES 3, 4 and 5
+     - bank-pair phase of the midtraffic run, at LANES 3, 4 and 5
    * - R17
      - A TILE_FORMAT write from FP32 to FP16 while a fill beat is offered every cycle. The write might wait behind the fill stream while the beats take the old format, and a SLOT write in the same stream might keep ``quad_ready`` low until the stream ends.
      - none
      - No change. The write pauses both ports and waits only for the beats already taken, at most FILL_DEPTH of them. ``axi_bvalid`` rose 14 cycles after the write was taken in all five writes of the run with fill beats alone, with an OKAY response. ``quad_ready`` and ``fill_ready`` were low in its first cycle and high in the next, with more than 200 beats still to offer, and the beats taken after it were written in the new format. With quads taken as well the response came 44 to 60 cycles after the write over the three lane counts, and both ports opened the same way. The bound is now stated under Commands in the specification.
-     - format_fill run at LANES 3, 4 and 5
+     - format phase of the commands run, at LANES 3, 4 and 5

@@ -507,7 +507,7 @@ Until then the items behind it wait as well, beats for other banks included.
 In a stream of single-pixel quads at the peak rate on the beat's bank pair, every older pixel writes the beat's banks.
 The fourth beat offered behind it is then taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 11 cycles after it, where k is the number of issue cycles of one such pixel, 2 at LANES 3 and 1 at LANES 4 and 5.
 That is 43, 27 and 35 cycles at LANES 3, 4 and 5, and a fill beat offered behind a full fill queue waits at the port for at most 4 cycles less.
-These two figures were measured on the RTL at each lane count and are held as rules by the fill_bank_pair run, so a change that lengthens the wait fails it, but the formula was fitted to the three counts and not derived from the schedule.
+These two figures were measured on the RTL at each lane count and are held as rules by the bank-pair phase of the midtraffic run, so a change that lengthens the wait fails it, but the formula was fitted to the three counts and not derived from the schedule.
 
 Commands
 ========
@@ -544,7 +544,7 @@ A SLOT or TILE write taken while only fill beats arrive and no flush is active r
 At most FILL_DEPTH beats are then left to drain, and they issue one per issue cycle.
 Quads taken before the pause add the time their pixels need to be written.
 ``quad_ready`` and ``fill_ready`` are still low in the first cycle of ``axi_bvalid`` and high in the next, so neither port stays closed until a stream on the other has ended.
-The 14 cycles were measured on the RTL at LANES 3, 4 and 5 and are held as a rule by the format_fill run.
+The 14 cycles were measured on the RTL at LANES 3, 4 and 5 and are held as a rule by the format phase of the commands run.
 
 The result is that every quad accepted before the B response of a SLOT or TILE write uses the old value and every quad accepted after it uses the new one.
 The same holds for fill beats and a TILE write.
@@ -904,22 +904,18 @@ Comparing the RTL against the reference model follows the symbolic verification 
    * - backpressure
      - Random ``evict_ready``, ``axi_bready`` and ``axi_rready``, and gaps in every valid
    * - midtraffic
-     - Fill beats, flushes and slot and tile writes in traffic. A fill beat and a quad to one pixel in the same and adjacent cycles in both orders, a fill beat behind quads waiting in the buffer, a tile write right after a flush with evict back-pressure, and a tile write during fill.
+     - Fill beats, flushes and slot and tile writes in traffic. A fill beat and a quad to one pixel in the same and adjacent cycles in both orders, a fill beat behind quads waiting in the buffer, a tile write right after a flush with evict back-pressure, and a tile write during fill. Then a bank-pair phase: single-pixel FP32 quads at the peak rate on banks 0 and 1, with fill beats at pixel 0 of quads that the stream leaves alone and at the six idle banks, all offered back to back, with the beat wait and the fill port wait checked against the bounds under Fill ordering.
    * - core_reset
      - Core reset alone in traffic, asserted at several points within a cycle, register values checked afterwards, a quad and a fill beat in the first cycle their ready is high, and a flush and a slot write issued while the core is in reset
    * - cfg_reset
      - Configuration reset alone in traffic at several points within a cycle, register values back at reset, a pending command that never acts, and an AXI access in the first cycle after the reset. Then ``test_mode`` is set with ``scan_en`` low, each domain is reset through the bypass and its ports must open within two edges of their clock, registers are written and read back, and a blend is checked through a flush, before both resets return the slice to functional mode.
    * - commands
-     - Commands after an odd and an even number of earlier commands with each domain reset in between, the register map, strobes and response codes, and a register read while a command write waits
+     - Commands after an odd and an even number of earlier commands with each domain reset in between, the register map, strobes and response codes, and a register read while a command write waits. Then a format phase: format writes in both directions, FP32 to FP16 first, and a slot write while fill beats are offered every cycle, then a slot write and a format write with quads as well, with the B response time, the port readies at the response and the format of the beats on either side of it checked against Commands.
    * - protocol
      - Counterexamples of both protocol models replayed at the ports, flushes written while quads and fill beats wait at the ports, two flushes back to back with and without a slow evict port, slot writes during traffic on both ports, and configuration resets that cut a held flush and a slot write
-   * - fill_bank_pair
-     - Single-pixel FP32 quads at the peak rate on banks 0 and 1, with fill beats at pixel 0 of quads that the stream leaves alone and at the six idle banks, all offered back to back. The beat wait and the fill port wait are checked against the bounds under Fill ordering.
-   * - format_fill
-     - Format writes in both directions, FP32 to FP16 first, and a slot write while fill beats are offered every cycle, then a slot write and a format write with quads as well. The B response time, the port readies at the response and the format of the beats on either side of it are checked against Commands.
 
-The random test runs with seeds 1 and 2 and every other test with seed 1, which makes fourteen runs.
-Every run must pass at LANES 3, 4 and 5, and all fourteen do.
+The random test runs with seeds 1 and 2 and every other test with seed 1, which makes twelve runs, the most that the sign-off command accepts.
+Every run must pass at LANES 3, 4 and 5.
 
 .. list-table::
    :header-rows: 1

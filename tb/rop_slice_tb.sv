@@ -2640,13 +2640,17 @@ module rop_slice_tb;
       "dependent": run_dependent();
       "sparse": run_sparse();
       "backpressure": run_backpressure();
-      "midtraffic": run_midtraffic();
+      "midtraffic": begin
+        run_midtraffic();
+        run_fill_bank_pair();
+      end
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
-      "commands": run_commands();
+      "commands": begin
+        run_commands();
+        run_format_fill();
+      end
       "protocol": run_protocol();
-      "fill_bank_pair": run_fill_bank_pair();
-      "format_fill": run_format_fill();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -44,7 +44,7 @@ Closed:
 - Specification, interface and review table, with rows for the fill wait behind single-pixel quads on one bank
   pair and for a format write during a fill stream (R16, R17), each with a directed run; protocol models and
   a model of the issue pipeline at LANES 3 beside the LANES 4 one; reference model with its exact check; RTL
-  at full size with `LANES` 3 (4 and 5 also pass the bench); testbench of fourteen runs; constraints for
+  at full size with `LANES` 3 (4 and 5 also pass the bench); testbench of twelve runs; constraints for
   `func` and `shift`; CI.
 - Lane count by the sizing rule, with per-unit tables at 3, 4 and 5 lanes and the planned size corrected in
   the specification.
