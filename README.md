@@ -13,62 +13,74 @@ with their table in `runs/index.rst`.
 
 ## Status
 
-`LANES` is 3, the count whose first synthesis comes nearest the planned size (91,859 cells, against 92,059 at
+`LANES` is 3, the count whose first synthesis came nearest the planned size (91,859 cells, against 92,059 at
 4 and 148,445 at 5, `runs/synthesis.rst`). The RTL and the outline were frozen again at that count (commits
-768a917 and 984decb), and the block is being laid out again on the outline of 190.296 x 173.88 um
-(`runs/lanes3.rst`). No layout at LANES 3 has reached sign-off yet. The layout figures in the table are those of
-the last whole run at LANES 4 (`runs/run5.rst`, commit cf1ff82, RTL 4550c77, outline 192.024 x 173.88 um,
-`SIGNOFF PASS rop_slice: 27 passed`). The source figures are those of LANES 3: `make sign-lock` at commit
-768a917, the bench and mutants again with the bench of commit 201fe8c, and the unit benches and four-state
-simulation at commit 0c98edf.
+768a917 and 984decb), on an outline of 190.296 x 173.88 um (`runs/lanes3.rst`).
+
+The layout figures below come from one uninterrupted `make signoff` in a clean checkout of commit 3e5bffd
+(`runs/run6.rst`). It gave `SIGNOFF FAIL rop_slice: 24 passed; failed: design, clocks, electrical`, so the
+block is not signed off. Two of the three failures are fixed in later commits that have not yet been through
+a whole run: the bench had fourteen runs where sign-off accepts twelve (commit 388b4e2), and the lockup latch
+of chain 7 was clocked over 106 um of wire from its old leaf, which broke the clock slew and the own FF skew
+check (commit 345484c). Since that run, three timing changes to `rop_issue` (commits 8e833a2, 3d9532d,
+b7dd7b0) have also been made and taken to global routing only. The source figures marked as such are those of
+`make sign-lock` on commit 388b4e2.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | LANES 4: +6.35 ps. LANES 3: +8.8 ps at the tree stage, no routed figure yet | sign-off slack; flow log |
-| hold at FF | slack at least 0 | LANES 4: +5.2 ps | sign-off slack |
-| cells | at most 104,000 | LANES 3: 87,612 synthesized (91,859 before the `rop_issue` timing changes) | synthesis |
-| throughput | at least 0.99 of peak | 1.00 at LANES 3 (375 pixels a kilocycle) | sign-off bench, goals |
-| die area | at most 33,390 um2 | LANES 3 outline: 33,089 um2 | `flow/config.mk` |
-| die aspect | at most 1.2 | LANES 3 outline: 1.094 (190.296 x 173.88 um) | `scripts/check_floorplan.tcl` |
-| IR drop | at most 3% | LANES 4: 1.68% VDD, 2.29% VSS | sign-off ir |
-| power at TT, workload | reported | LANES 4: 69.8 mW | sign-off power |
-| slew | at most 0.32 ns | LANES 4: worst 0.3171 ns at SS | sign-off electrical |
-| mutants | 26 of 30, 14 of 20 in control | LANES 3: 30 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | LANES 3: passed (`make sign-lock`) | sign-off coverage |
-| `core_clk` skew | 60 ps SS, 40 ps FF | LANES 4: 51.9 ps SS, 45.3 ps FF (open). LANES 3 tree at global route: 55.1 ps SS, 39.2 ps FF | `scripts/check_clock.tcl`; `scripts/clock_stages.py` |
-| hold buffers | as few as the margin allows | LANES 4: 8,635. LANES 3 tree stage: 2,569 with the chain re-order, 6,495 without | `runs/hold.rst`, `runs/lanes3.rst` |
-| dependent-blend bound | 6 cycles | held in every bench run at LANES 3 (RTL assertion) | sign-off bench |
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +12.02 ps (+4.31 ns in `shift`) | sign-off slack |
+| hold at FF | slack at least 0 | +2.79 ps | sign-off slack |
+| cells | at most 104,000 | 91,859 synthesized, 84,326 logic; 87,612 synthesized at 388b4e2 | sign-off size |
+| throughput | at least 0.99 of peak | 1.00 (375 pixels a kilocycle at 3 lanes) | sign-off bench, goals |
+| die area | at most 33,390 um2 | 33,089 um2 | sign-off goals |
+| die aspect | at most 1.2 | 1.094 (190.296 x 173.88 um) | sign-off goals |
+| IR drop | at most 3% | 1.67% VDD, 2.14% VSS | sign-off ir |
+| power at TT, workload | reported | 68.4 mW | sign-off power |
+| slew | at most 0.32 ns | 1 pin over at FF, 0.3203 ns (open) | sign-off electrical |
+| clock slew | at most 60 ps | 80.8 ps at the lockup latch (fixed at 345484c, not yet run) | sign-off clocks |
+| layout rules | clean | no violation of a judged rule in the 72 of 360 windows that the deck drew | sign-off drc |
+| RTL against netlist | proved | 7 of 7 items | sign-off rtl |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 60.0 ps SS, 44.9 ps FF (fail, set by the lockup latch; the scan flops spread 39.5 and 25.5 ps) | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 423.1 ps SS (fail, the latch; 402.6 ps without it, open), 248.0 ps FF | `scripts/check_clock.tcl` |
+| hold buffers | as few as the margin allows | 2,743, against 8,635 in run5 at LANES 4 | `runs/run6.rst` |
+| own checks | pass | 4 passed, 3 failed (sign-off run and both clock checks) | `make signoff` |
+| dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
 
 Closed:
 
-- Specification, interface and review table, with rows for the fill wait behind single-pixel quads on one bank
-  pair and for a format write during a fill stream (R16, R17), each with a directed run; protocol models and
-  a model of the issue pipeline at LANES 3 beside the LANES 4 one; reference model with its exact check; RTL
-  at full size with `LANES` 3 (4 and 5 also pass the bench); testbench of twelve runs; constraints for
-  `func` and `shift`; CI.
-- Lane count by the sizing rule, with per-unit tables at 3, 4 and 5 lanes and the planned size corrected in
-  the specification.
-- LANES 4: whole runs with `SIGNOFF PASS` (`runs/run4.rst`, `runs/run5.rst`), `make signoff` as one command
-  from a clean checkout.
-- Hold buffers accounted by endpoint class, and the two area figures explained (`runs/hold.rst`). Chains are
-  re-ordered down the clock tree before the hold repair, and the hold margin is 14 ps from the measured loss.
-- Clock tree: branch buffers at the centroid of their loads, `ICGx2` bank gates with delay stages ahead of
-  them (`runs/clock.rst`).
+- Lane count by the sizing rule, with per-unit tables at 3, 4 and 5 lanes, and the planned size corrected in
+  the specification (88,000 cells after the `rop_issue` timing changes).
+- Outline derived again from the LANES 3 placed area, judged at placement and global route with no overflow.
+- Clock tree: branch buffers moved to the centroid of their loads and `ICGx2` bank gates with delay stages
+  ahead of them (`runs/clock.rst`). In run6 the scan flops spread 25.5 ps at FF and the SRAM clock pins sit
+  inside the register spread.
+- Hold buffers accounted by endpoint class and the two area figures explained (`runs/hold.rst`). Chains are
+  re-ordered down the clock tree before the hold repair, and the margin of 14 ps is set from the measured loss
+  between the tree stage and extraction. The hold buffers fell from 8,635 to 2,743.
+- The ECO stage's hold pass ran within a whole `make signoff` for the first time and found nothing to swap.
+- Review cases of the fill wait behind single-pixel quads on one bank pair and of a format write during a fill
+  stream, rows R16 and R17, each with a directed phase in the bench.
+- Specification, interface and review table; protocol models and issue-pipeline models at 3 and 4 lanes;
+  reference model with its exact check; RTL at full size (4 and 5 lanes also pass the bench); testbench of
+  twelve runs; constraints for `func` and `shift`; CI.
 
 Open:
 
-- The whole run at LANES 3 (`make signoff` from a clean checkout of commit 3e5bffd) is in progress. Its
-  lockup latch is still clocked from its old leaf, fixed in commit 345484c after the run started.
-- Setup at LANES 3. The job packing of `rop_issue` added paths that started 100 ps short at the tree stage,
-  and the first LANES 3 layout ended global routing at -12.4 ps. Three timing changes to `rop_issue` (commits
-  8e833a2, 3d9532d, b7dd7b0, proved equivalent by Yosys and passing the bench at 3 and 4 lanes) brought a run
-  from synthesis to +10.8 ps at the end of global routing (`runs/lanes3.rst`). They have not yet been routed
-  in detail or signed off, and the whole run below predates them.
-- The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 16 of 40,731 compare
-  points of the rtl check rested on random simulation at LANES 4.
-- Bench weaknesses and mutant survivors are listed in `tb/pending`: a pixel held too long is seen only where
-  the hold backs up to a port, one control mutant opens the lane 2 clock gate in idle cycles and changes
-  nothing that a port shows, and two RTL assertions can fire before reset from a random start.
+- A whole `make signoff` at the current commit, with the latch fix, the twelve-run bench and the `rop_issue`
+  timing changes. The timing changes met +10.8 ps at global route in a run from synthesis
+  (`runs/lanes3.rst`) and have not been routed in detail.
+- `core_clk` insertion at SS: the latest scan flop of run6 is at 402.6 ps against 400 ps, besides the latch.
+- One slew at FF in run6, 0.3203 ns against 0.32 ns, on a buffer of the packing logic that the `rop_issue`
+  changes rebuild. The flow's design repair keeps its slew margin at the slow corner only.
+- The deck of the sign-off command runs on 72 of the 360 windows that it draws, and 14 of 38,898 compare points
+  of the rtl check rest on random simulation, not on proof.
+- Bench weaknesses and mutant survivors are listed in `tb/pending`: control mutant 90 of the current RTL
+  (`entry_lane` written outside issue cycles) wants a dependent test with producer and consumer at different
+  channel rotations, mutant 108 opens a lane clock gate in idle cycles and changes nothing a port shows, a
+  pixel held too long is seen only where the hold backs up to a port, and two RTL assertions can fire before
+  reset from a random start.
 
 
 ## Repository
