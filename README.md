@@ -90,13 +90,13 @@ Open:
 | `rtl/` | the RTL, one module per file (`rop_pkg` sets `LANES`) |
 | `sim/` | simulation models of the kit cells and of the SRAM that the wrappers instantiate |
 | `model/` | the reference model and its check against exact rational arithmetic |
-| `tb/` | the testbench of `rop_slice` and its list of known misses and weaknesses (`tb/pending`) |
+| `tb/` | the testbench of `rop_slice` and the list of open items, bench weaknesses and sign-off misses alike (`tb/pending`) |
 | `tests/` | unit benches, the four-state simulation, the scan shift simulation, test inputs in `tests/cases/` |
 | `formal/` | the Murphi models of the messages and of the issue pipeline |
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
 | `flow/` | the flow configuration and its hook scripts, by stage |
 | `scripts/` | the project's own checks and reports of the placed and routed design |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configuration and the specification's limits |
 
 ## Tools
 
