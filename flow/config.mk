@@ -60,6 +60,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.60
 # Repair leaves 10% of the slew limit, since extraction after routing put 18 pins 2% over it.
 export SLEW_MARGIN = 10
+# Nets of more than 64 loads are split by position after repair, since extraction reads their slew far above
+# the placement estimate (flow/wide_nets.tcl).
+export POST_RESIZE_TCL = $(FLOW_DIR)/wide_nets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 
 # clock tree
