@@ -17,37 +17,35 @@ The specification, the interface, the integration notes for the GPU top and the 
 4 and 148,445 at 5, `runs/synthesis.rst`). The RTL and the outline were frozen again at that count (commits
 768a917 and 984decb), on an outline of 190.296 x 173.88 um (`runs/lanes3.rst`).
 
-The layout figures below come from one uninterrupted `make signoff` in a clean clone of commit ac748d0,
-fast-forwarded during detailed routing to commit 4e56ff1, which changes only the bench and documents
-(`runs/run7.rst`). It gave `SIGNOFF FAIL rop_slice: 20 passed; failed: gatesim, equiv, rtl, power, ir, clocks,
-electrical`, so the block is not signed off. Five of the failures have one cause in the flow: the chain
-re-order moved a buffer that placement repair had shared between a scan output and a functional load, so one
-input of the issue queue (`item_fs[90]`) came from the wrong flop. Commit 0412467 fixes the walk, and the new
-connection check (`scripts/check_connections.tcl`) finds the fault on run7 and passes on the tree stage run
-again with the fix, which has not yet been routed. The clocks failure is a pending row that no longer had a
-miss under it. The slew misses are open. Every own check of the layout passed.
+The layout figures below come from one uninterrupted `make signoff` in a clean clone of commit fc3b1a7
+(`runs/run8.rst`). It gave `SIGNOFF FAIL rop_slice: 26 passed; failed: electrical`, and the one failed item is
+the pending row of the slew misses of run7, which had no miss left under it. The row was removed in commit
+a1f6a22, which changes nothing else, so run8 itself is not signed off. Every own check of the layout passed,
+and the views were built and passed their check. Run8 is the first whole run with the chain re-order fix and
+with the split of nets of more than 64 loads after placement repair (`flow/wide_nets.tcl`), which took the slew
+misses from 40 pins to none.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +6.06 ps (+4.29 ns in `shift`) | sign-off slack |
-| hold at FF | slack at least 0 | +7.81 ps | sign-off slack |
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +19.80 ps (+4.29 ns in `shift`) | sign-off slack |
+| hold at FF | slack at least 0 | +1.64 ps | sign-off slack |
 | cells | at most 104,000 | 87,604 synthesized, 80,674 logic | sign-off size |
 | throughput | at least 0.99 of peak | 1.00 (375 pixels a kilocycle at 3 lanes) | sign-off bench, goals |
 | die area | at most 33,390 um2 | 33,089 um2 | sign-off goals |
 | die aspect | at most 1.2 | 1.094 (190.296 x 173.88 um) | sign-off goals |
-| RTL against netlist | proved | fail: `queue_fs[0..3][90]` differ (the re-order fault); 12,809 other registers and 204 outputs proved | sign-off rtl, equiv |
-| gate-level simulation | pass | fail: every final-netlist run (the re-order fault) | sign-off gatesim |
-| IR drop | at most 3% | no figure (the workload fails on the final netlist); 1.67% VDD, 2.14% VSS in run6 | sign-off ir |
-| power at TT, workload | reported | no figure (as above); 68.4 mW in run6 | sign-off power |
-| slew | at most 0.32 ns | 40 pins over at FF, worst 0.3517 ns; 20 at SS (open) | sign-off electrical |
+| RTL against netlist | proved | 38,885 of 38,899 compare points proved, 14 of `issue.entry_late` over 20,000 random cycles; final netlist equal to the synthesized one | sign-off rtl, equiv |
+| gate-level simulation | pass | pass, synthesized and final netlist | sign-off gatesim |
+| IR drop | at most 3% | 1.88% VDD, 2.15% VSS (estimate, SRAM power from its typical view) | sign-off ir |
+| power at TT, workload | reported | 66.39 mW (estimate, as above) | sign-off power |
+| slew | at most 0.32 ns | met, worst 0.2766 ns at SS and 0.2743 ns at FF | sign-off electrical |
 | clock slew | at most 60 ps | met | sign-off clocks |
 | layout rules | clean | no violation of a judged rule in the 72 of 360 windows that the deck drew | sign-off drc |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
-| `core_clk` skew | 60 ps SS, 40 ps FF | 48.5 ps SS, 36.7 ps FF | `scripts/check_clock.tcl` |
-| `core_clk` insertion | 400 ps SS, 250 ps FF | 388.4 ps SS, 226.5 ps FF | `scripts/check_clock.tcl` |
-| hold buffers | as few as the margin allows | 2,846, against 8,635 in run5 at LANES 4 | `runs/run7.rst` |
-| own checks | pass | 6 passed, 1 failed (the sign-off run) | `make signoff` |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 51.4 ps SS, 37.9 ps FF | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 396.0 ps SS, 230.3 ps FF | `scripts/check_clock.tcl` |
+| hold buffers | as few as the margin allows | 2,888, against 8,635 in run5 at LANES 4 | `runs/run8.rst` |
+| own checks | pass | 8 passed, 1 failed (the sign-off run, on the pending row) | `make signoff` |
 | dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
 
 Closed:
@@ -56,11 +54,16 @@ Closed:
   the specification (88,000 cells after the `rop_issue` timing changes).
 - Outline derived again from the LANES 3 placed area, judged at placement and global route with no overflow.
 - Clock tree: branch buffers moved to the centroid of their loads and `ICGx2` bank gates with delay stages
-  ahead of them (`runs/clock.rst`). In run7 every own clock check passed at both corners, with the lockup latch
+  ahead of them (`runs/clock.rst`). In run7 and run8 every own clock check passed at both corners, with the lockup latch
   beside the flop that launches into it. A root buffer at the `core_clk` pin was tried and not taken.
+- Slew: nets of more than 64 loads are split by position after placement repair (`flow/wide_nets.tcl`, 55 nets
+  and 94 buffers, at no cost in placement slack). Run8 has no pin over 0.32 ns at any corner, against 40 at FF in
+  run7 (`runs/run8.rst`).
+- Chain re-order fault of run7: fixed in commit 0412467, held by the connection check, and run8 passed equiv,
+  rtl, gatesim, power and IR drop with it.
 - Hold buffers accounted by endpoint class and the two area figures explained (`runs/hold.rst`). Chains are
-  re-ordered down the clock tree before the hold repair, with a margin of 14 ps. run7 has 2,846 hold buffers
-  against 8,635 in run5, and +7.81 ps of hold at sign-off.
+  re-ordered down the clock tree before the hold repair, with a margin of 14 ps. run8 has 2,888 hold buffers
+  against 8,635 in run5, and +1.64 ps of hold at sign-off.
 - Review cases of the fill wait behind single-pixel quads on one bank pair and of a format write during a fill
   stream, rows R16 and R17, each with a directed phase in the bench.
 - Control mutant 90 (`entry_lane` written outside issue cycles) is caught by the rotation phase of the dependent
@@ -74,15 +77,13 @@ Closed:
 
 Open:
 
-- A whole `make signoff` with the chain re-order fix of commit 0412467, which also runs the connection check
-  and builds the views, and then the release run.
-- Slew: 40 pins at FF over 0.32 ns in run7, 29 of them loads of a 77-pin buffer net of `rop_issue` and 11 in the
-  lane 1 FMA. The flow's estimate misses the resistance of the extracted wire, so repair does not see them. A wider
-  slew margin left the net alone, and a fanout limit of 24 cost 2,235 buffers and 317 ps of placement slack, so
-  neither was taken (`runs/run7.rst`).
+- A whole `make signoff` that gives `SIGNOFF PASS`. Run8 failed only on its stale pending row, removed in
+  commit a1f6a22, and a second whole run from a clean clone of that commit has not yet ended. The release run
+  follows a passing run.
+- Hold at FF is met by 1.64 ps in run8, on a data input of SRAM bank 7, so the margin is thin.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws.
 - The Liberty model of the block carries no derates, because `write_timing_model` leaves them out: on run6 it
-  reads up to 66.6 ps more slack at SS than the signed-off block (39.3 ps at FF), which a top that times the
+  reads up to 66.7 ps more slack at SS than the signed-off block on run8 (39.3 ps at FF), which a top that times the
   slice by that model has to add (`runs/views.rst`). The written `shift` constraints count from other registers
   than sign-off's, 1.4 ps apart, because OpenSTA with the kit's clock-gate model leaves the gated registers
   unclocked in shift.
