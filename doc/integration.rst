@@ -9,11 +9,16 @@ The ``rop_slice`` block is placed in the GPU top as a hardened macro, 32 times.
 Each copy is one flat ASAP7 layout with eight ``fakeram_256x64`` banks, two clocks (``core_clk`` at 1.111 ns and ``cfg_clk`` at 2.222 ns), two active-low resets, eight scan chains and one VDD and VSS pair on M9.
 Its ports, registers and protocol are specified in the interface document of this block, and its floorplan, clock trees and power grid in the specification.
 
-The figures here are those of run6, one whole ``make signoff`` in a clean checkout of commit 3e5bffd (``runs/run6.rst``).
+The figures here are those of run8, one whole ``make signoff`` in a clean clone of commit fc3b1a7 (``runs/run8.rst``).
 Every table that holds figures names its run, so that the tables can be brought to a later run one at a time.
-Run6 did not sign off.
-It failed on the number of bench runs and on the clock slew at the lockup latch of chain 7, both fixed in later commits that have not yet been through a whole run, and on one slew at FF that is still open.
-The timing changes to ``rop_issue`` made after run6 are not in these figures either.
+Run8 holds every change made since run6: the lockup latch of chain 7 on the leaf of the flop that launches into it, the twelve-run bench, the timing changes to ``rop_issue``, the fixed chain re-order, and the split of nets of more than 64 loads after placement repair (``flow/wide_nets.tcl``).
+
+Run8 did not sign off, and it failed on one item only.
+The pending row of run7's slew misses (``rop_slice:electrical:slew/*``) no longer had a failure under it, and sign-off fails such a row.
+No pin of run8 is over the slew limit of 0.32 ns at any corner (worst 0.2766 ns at SS).
+Every other check passed, among them equivalence, gate-level simulation, power and IR drop, which run7 had failed.
+The row was removed in commit a1f6a22, after run8, and no whole run with it removed has finished yet.
+The project's own checks in the same command all passed: scan shift, four-state simulation, layout, both clock checks, floorplan, connections and views.
 
 A figure marked as an estimate rests on the SRAM's typical-only view or on a derivation that no top-level layout has tested.
 The ``fakeram_256x64`` has a typical Liberty only, which the constraints derate by 10% each way in place of the slow and fast corners.
@@ -27,7 +32,7 @@ Outline
 The outline was fixed at RTL freeze.
 The core is inset 1.08 um from the die on every side, and the banks lie in two rows of four, flush with the north and south core edges.
 
-.. list-table:: Outline, run6 (commit 3e5bffd)
+.. list-table:: Outline, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 35 65
 
@@ -46,7 +51,7 @@ The core is inset 1.08 um from the die on every side, and the banks lie in two r
    * - Bank to die edge
      - 1.08 um at the north and south edges
    * - Signal metal nearest the north edge
-     - 0.86 um from it (M3 to M5)
+     - 1.29 um from it (M3)
    * - 32 copies
      - 1.059 mm2 of outline
 
@@ -58,7 +63,7 @@ The pins of the west and east edges are on M4 and those of the south edge on M5.
 Each pin is a rectangle 0.024 um wide and 0.084 um deep from the die edge, centred on a track of its layer (M4 and M5 tracks start 0.012 um from the origin at a pitch of 0.048 um).
 Neighbouring pins are mostly 0.096 um apart, on every second track.
 
-.. list-table:: Signal pins, run6 (commit 3e5bffd)
+.. list-table:: Signal pins, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -76,12 +81,12 @@ Neighbouring pins are mostly 0.096 um apart, on every second track.
      - ``quad_valid``, ``quad_ready``, ``quad_mask``, ``quad_x``, ``quad_y``, ``quad_slot``
      - 17
      - M4
-     - y 81.996 to 83.532 um
+     - y 81.996 to 91.212 um
    * - West
      - ``quad_color[255:0]`` (pixels 0 and 1)
      - 256
      - M4
-     - y 91.980 to 162.444 um
+     - y 91.980 to 164.748 um
    * - East
      - ``fill_*``
      - 140
@@ -91,19 +96,19 @@ Neighbouring pins are mostly 0.096 um apart, on every second track.
      - ``evict_*``
      - 162
      - M4
-     - y 1.260 to 30.540 um
+     - y 1.548 to 34.092 um
    * - South
      - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``
      - 108
      - M5
-     - x 1.068 to 29.772 um
+     - x 1.068 to 31.020 um
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 20
      - M5
      - x 76.524 to 113.772 um
 
-.. list-table:: Clock, reset and test pins, run6 (commit 3e5bffd)
+.. list-table:: Clock, reset and test pins, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 40 60
 
@@ -112,15 +117,15 @@ Neighbouring pins are mostly 0.096 um apart, on every second track.
    * - ``cfg_clk``
      - x 1.452 um
    * - ``cfg_rst_n``
-     - x 12.876 um
+     - x 20.748 um
    * - ``test_mode``
-     - x 76.908 um
+     - x 76.620 um
    * - ``core_rst_n``
-     - x 77.388 um
+     - x 77.292 um
    * - ``core_clk``
-     - x 77.484 um
+     - x 77.388 um
    * - ``scan_en``
-     - x 77.580 um
+     - x 77.484 um
 
 Placing the copies
 ==================
@@ -132,7 +137,7 @@ The block routes signals on M2 to M7 and carries its supply grid on M1, M2 and M
 M8 straps cross the whole core and the M9 straps are the supply pins, so every routing layer from M1 to M9 is in use over the block.
 The top must route no signal over a copy, and its supply reaches a copy only on the M9 pins (see Supply).
 
-.. list-table:: Signal wire by layer, run6 (commit 3e5bffd)
+.. list-table:: Signal wire by layer, run8 (commit fc3b1a7)
    :header-rows: 1
 
    * - Layer
@@ -143,18 +148,18 @@ The top must route no signal over a copy, and its supply reaches a copy only on 
      - M6
      - M7
    * - Wire, um
-     - 120,756
-     - 213,158
-     - 132,498
-     - 85,441
-     - 46,877
-     - 14,528
+     - 115,969
+     - 199,424
+     - 122,944
+     - 82,224
+     - 45,785
+     - 14,198
 
 Halos and spacing
 -----------------
 
 Copies may abut at their north edges, one of the two mirrored about the x axis.
-The north edge has no pin, no metal of the block lies within 0.86 um of it in run6, and each bank keeps the 1.08 um halo of its short edge inside its own copy, so the banks of the two copies end up 2.16 um apart.
+The north edge has no pin, no wire of the block lies within 1.05 um of it in run8 (the nearest is the supply grid's M5 at 1.057 um), and each bank keeps the 1.08 um halo of its short edge inside its own copy, so the banks of the two copies end up 2.16 um apart.
 The M9 straps keep their x positions under that mirror, so both copies' VDD and VSS straps line up.
 The die height is not a multiple of the M4 pitch, so the mirrored copy's origin must be chosen to put its west and east pins on the top's M4 tracks.
 The width is not a multiple of the M5 pitch either, which matters in the same way for the south pins of a copy mirrored about y.
@@ -165,7 +170,7 @@ A channel between west and east edges carries its wires on the vertical layers M
 Taking half of those tracks for signals and the rest for the top's supply straps and detours, a channel carries 32.1 wires per um of its width.
 The spacing is then the two halos plus the wires of both faces at that density.
 
-.. list-table:: Spacing between copies, from the run6 pin counts (estimate)
+.. list-table:: Spacing between copies, from the run8 pin counts (estimate)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -211,7 +216,7 @@ The supply pins are the 35 vertical M9 straps of the grid, 1.6 um wide, running 
 VDD and VSS alternate every 5.4 um, so each rail has a strap every 10.8 um.
 The block has no other supply pin, and the SRAMs' M4 supply stripes are joined to the grid inside the block by its M5 straps.
 
-.. list-table:: M9 supply pins, run6 (commit 3e5bffd)
+.. list-table:: M9 supply pins, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 15 15 35 35
 
@@ -232,7 +237,7 @@ The top connects its grid to these straps from above, or with M9 straps of its o
 The block's drop below holds only where the top feeds each rail at least as densely as the analysis did.
 The analysis fed each rail at one point in every 40 um cell of the die, on the strap of that rail nearest the cell centre (``scripts/feed_points.tcl``), and each point is a square of 1.6 um on the strap.
 
-.. list-table:: Feed points of the IR-drop analysis, run6 (commit 3e5bffd)
+.. list-table:: Feed points of the IR-drop analysis, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 15 45 40
 
@@ -249,12 +254,12 @@ The analysis fed each rail at one point in every 40 um cell of the die, on the s
 IR drop and power
 -----------------
 
-The static drop of run6 was computed at TT (0.7 V) on the workload's power, with ideal sources at the feed points.
+The static drop of run8 was computed at TT (0.7 V) on the workload's power, with ideal sources at the feed points.
 Each of the eight SRAMs counts as active, at 3.0 mW on top of the 0.65 mW of its typical Liberty.
 The limit of 3% applies to the whole path from the supply to a cell, so in the hierarchy the top's drop up to the M9 pins and the block's own drop add.
 The top's grid must deliver each copy's current with no more than the share that the block leaves.
 
-.. list-table:: IR drop and power, run6 (commit 3e5bffd, estimate)
+.. list-table:: IR drop and power, run8 (commit fc3b1a7, estimate)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -262,22 +267,22 @@ The top's grid must deliver each copy's current with no more than the share that
      - VDD
      - VSS
    * - Block's own static drop
-     - 1.67% (11.7 mV)
-     - 2.14% (15.0 mV)
+     - 1.88% (13.2 mV)
+     - 2.15% (15.0 mV)
    * - Worst point
-     - bank 2 SRAM (122.136, 151.968)
-     - ``clkbuf_6_63__f_core_clk_regs`` (133.272, 155.52)
+     - ``clkload444`` (111.051, 132.03)
+     - ``clkbuf_leaf_0_core_clk`` (133.272, 140.4)
    * - Share of the 3% limit left to the top
-     - 1.33% (9.3 mV)
-     - 0.86% (6.0 mV)
+     - 1.12% (7.8 mV)
+     - 0.85% (6.0 mV)
    * - Power of one copy at TT on the workload
-     - 68.39 mW (97.7 mA at 0.7 V)
+     - 66.39 mW (94.8 mA at 0.7 V)
      -
    * - of which the eight SRAMs
-     - 29.17 mW
+     - 29.16 mW
      -
    * - 32 copies
-     - 2.19 W (3.13 A)
+     - 2.12 W (3.04 A)
      -
 
 Power and drop rest on the SRAM's typical-only view and on the 3 mW assumed for each active SRAM.
@@ -297,7 +302,7 @@ The divider's own delay must be balanced out in the top's tree.
 How far the two pins may drift apart follows from the slack of the paths between the domains.
 A ``cfg_clk`` edge that arrives late at its pin takes hold slack from the paths from ``core_clk`` to ``cfg_clk``, and one that arrives early takes it from the paths the other way.
 
-.. list-table:: Paths between the clock domains, run6 (commit 3e5bffd)
+.. list-table:: Paths between the clock domains, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -306,16 +311,18 @@ A ``cfg_clk`` edge that arrives late at its pin takes hold slack from the paths 
      - Hold at FF, ps
      - Allowed ``cfg_clk`` offset at the pin
    * - ``core_clk`` to ``cfg_clk``
-     - +359.3
-     - +52.7
-     - at most 52.7 ps late
+     - +296.7
+     - +36.8
+     - at most 36.8 ps late
    * - ``cfg_clk`` to ``core_clk``
-     - +300.7
-     - +26.6
-     - at most 26.6 ps early
+     - +333.0
+     - +29.8
+     - at most 29.8 ps early
 
 These slacks already hold the constraints' uncertainty of 30 ps for setup and 8 ps for hold.
-The constraints take ``core_clk`` at a 50% duty cycle, and the lockup latch of chain 7 uses its low phase (pulse-width slack +471.4 ps at SS in run6).
+In run8 the worst setup path from ``core_clk`` to ``cfg_clk`` is the scan link from the lockup latch of chain 7 to ``regs/slot_const[317]``, and the worst one back is the last flop of chain 7 to ``scan_out[7]``, whose budget counts from ``core_clk``.
+Both hold slacks are set by register paths of the command handshake and the tile base (``tile/cmd_ack`` to ``regs/cmd_req``, ``regs/tile_base[20]`` to ``tile/evict_base[20]``).
+The constraints take ``core_clk`` at a 50% duty cycle, and the lockup latch of chain 7 uses its low phase (pulse-width slack +536.3 ps at SS in run8).
 
 Insertion delay
 ---------------
@@ -324,7 +331,7 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 In sign-off the constraints name, at each corner, the register clock pin nearest the mean as the reference of every port delay (``/opt/signoff/sdc.tcl``).
 Arrivals in the table are taken midway between the early and the late arrival, which carry the constraints' 5% derates, and count from the edge at the clock pin of the block.
 
-.. list-table:: Clock arrival, run6 (commit 3e5bffd)
+.. list-table:: Clock arrival, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -332,44 +339,45 @@ Arrivals in the table are taken midway between the early and the late arrival, w
      - SS, ps
      - FF, ps
    * - ``core_clk``, mean over the registers (reference of the budgets)
-     - 350.1
-     - 199.5
+     - 336.9
+     - 192.0
    * - ``core_clk``, registers earliest to latest
-     - 335.7 to 375.7
-     - 188.6 to 214.0
+     - 320.6 to 366.1
+     - 179.8 to 214.1
    * - ``core_clk``, SRAM clock pins (estimate)
-     - 352.7 to 358.4
-     - 191.7 to 196.8
-   * - ``core_clk``, lockup latch of chain 7
-     - 395.1
-     - 232.5
+     - 337.4 to 361.5
+     - 183.8 to 199.3
+   * - ``core_clk``, lockup latch of chain 7 (falling edge)
+     - 323.2
+     - 199.6
    * - ``cfg_clk``, mean over the registers (reference of the budgets)
-     - 366.2
-     - 207.7
+     - 355.1
+     - 201.2
    * - ``cfg_clk``, registers earliest to latest
-     - 358.1 to 371.2
-     - 200.8 to 212.3
+     - 351.5 to 359.5
+     - 197.2 to 205.7
    * - ``cfg_clk`` mean less ``core_clk`` mean
-     - 16.1
-     - 8.1
+     - 18.2
+     - 9.1
    * - Port registers, furthest from the mean, ``core_clk`` and ``cfg_clk``
-     - 17.6 and 7.4
-     - 11.3 and 6.6
+     - 20.1 and 4.4
+     - 14.0 and 4.6
    * - Reference register, ``core_clk``
-     - ``tile/fifo_data[1][59]``
-     - ``tile/fifo_data[2][18]``
+     - ``tile/banks[4].bank/addr[5]``
+     - ``intake/buffer_color[3][278]``
    * - Reference register, ``cfg_clk``
-     - ``regs/write_strobe[1]``
-     - ``regs/slot_const[57]``
+     - ``regs/slot_const[347]``
+     - ``regs/write_strobe[3]``
    * - Latest ``core_clk`` sink, late arrival (target 400 and 250 ps)
-     - 423.1 at the latch, 402.6 at a register
-     - 248.0 at the latch, 228.6 at a register
+     - 396.0 at a register, 363.9 at the latch
+     - 230.3 at a register, 208.0 at the latch
 
 The last row is the block's own clock check, which reads late arrivals.
-At SS it misses the target at the latch, which commit 345484c has since moved to the leaf of the flop that launches into it, and by 2.6 ps at a register, which is open.
+Run8 meets it at both corners, at SS by 4.0 ps on ``lanes[0].lane/fma/f1_sum[7]``, and the latch on its new leaf is no longer the latest sink.
+The same check read a ``core_clk`` skew of 51.4 ps at SS and 37.9 ps at FF, against 60 and 40 ps.
 
-The top delivers the edge to a copy's ``core_clk`` pin earlier than to its own registers by the mean (350.1 ps at SS and 199.5 ps at FF in run6), and to the ``cfg_clk`` pin by the ``cfg_clk`` mean.
-In run6 the block's tree scales by 1.75 from FF to SS, so a top tree that scales differently can be balanced at one corner only, and the other corner must then be checked with the Liberty views.
+The top delivers the edge to a copy's ``core_clk`` pin earlier than to its own registers by the mean (336.9 ps at SS and 192.0 ps at FF in run8), and to the ``cfg_clk`` pin by the ``cfg_clk`` mean.
+In run8 the block's tree scales by 1.75 from FF to SS, so a top tree that scales differently can be balanced at one corner only, and the other corner must then be checked with the Liberty views.
 Where the Liberty views record the block's tree (``min_clock_tree_path`` and ``max_clock_tree_path``), a tree builder that reads them balances the pins by itself.
 Otherwise the means of the table are given to it as the insertion delay of each pin.
 
@@ -382,7 +390,7 @@ The clock of a domain must run while its reset is asserted, because every flop b
 The top needs no cycle count after a release, since every ready output stays low until the logic behind it has left reset and the first cycle in which it is high accepts a transfer normally.
 
 At power-up the top asserts both resets with both clocks running and releases them in either order.
-The reset pins are timed only up to the synchronizer (``set_max_delay`` of 1.111 ns, no hold check), and the recovery slack at the synchronizer was +1,067.7 ps at SS in run6.
+The reset pins are timed only up to the synchronizer (``set_max_delay`` of 1.111 ns, no hold check), and the recovery slack at the synchronizer was +1,066.3 ps at SS in run8.
 With ``test_mode`` set the inputs bypass the synchronizers and reach the flops directly (see Test protocol).
 
 A reset of one domain alone affects that domain only.
@@ -411,7 +419,7 @@ A minimum delay of 0 lets an input change as the edge reaches the block's mean r
 The hold slack in the table is how far the top may depart from that.
 Every output leaves a flop placed at its pin, and the quad and fill inputs are taken by port registers at their pins.
 
-.. list-table:: Port budgets in func and their slack, run6 (commit 3e5bffd)
+.. list-table:: Port budgets in func and their slack, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 26 8 10 14 14 14 14
 
@@ -427,29 +435,29 @@ Every output leaves a flop placed at its pin, and the quad and fill inputs are t
      - ``core_clk``
      - 0.610, 0
      - 0.555, 0
-     - +22.2, +359.0
-     - +12.4, +64.5
+     - +25.1, +359.1
+     - +9.4, +64.5
    * - ``fill_*`` and ``evict_*``
      - East
      - ``core_clk``
      - 0.445, 0
      - 0.445, 0
-     - +121.6, +335.6
-     - +6.5, +49.1
+     - +112.3, +400.9
+     - +10.5, +42.0
    * - ``axi_*``
      - South
      - ``cfg_clk``
      - 1.000, 0
      - 1.000, 0
-     - +532.3, +1,020.1
-     - +10.7, +40.4
+     - +508.3, +992.7
+     - +5.2, +46.9
    * - ``scan_in`` and ``scan_out``
      - South
      - ``core_clk``
      - 0.555, 0
      - 0.555, 0
-     - +245.4, +221.4
-     - +12.2, +88.6
+     - +273.8, +248.4
+     - +5.6, +59.9
    * - ``scan_en``, ``test_mode``
      - South
      - ``core_clk``
@@ -462,10 +470,10 @@ Every output leaves a flop placed at its pin, and the quad and fill inputs are t
      -
      - ``set_max_delay`` 1.111 to the synchronizer
      -
-     - +1,056.4
+     - +1,054.9
      - not checked
 
-In shift every port has half the 10 ns period, 5.0 ns for the maximum and 0 for the minimum, and the setup slack of the shift mode was +4.31 ns at SS in run6.
+In shift every port has half the 10 ns period, 5.0 ns for the maximum and 0 for the minimum, and the setup slack of the shift mode was +4.29 ns at SS in run8.
 The Liberty views give each port's timing as tables of slew and load, so the top times its paths with them and not against these budgets alone.
 
 Scan
@@ -479,7 +487,7 @@ Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and ends in a buffer that
 Every scan flop is an ``SDFHx`` cell, which shifts out the complement of what it took in, so a chain of odd length returns the inverse of the bit shifted in and one of even length returns it unchanged.
 The five flops of each reset synchronizer are on no chain.
 
-.. list-table:: Scan chains, run6 (commit 3e5bffd)
+.. list-table:: Scan chains, run8 (commit fc3b1a7)
    :header-rows: 1
    :widths: 15 15 35 35
 
@@ -500,11 +508,12 @@ The five flops of each reset synchronizer are on no chain.
      - 878 on ``core_clk``, the lockup latch, then 698 on ``cfg_clk``
      - as shifted in
 
-The chains of run6 hold 12,613 flops.
+The chains of run8 hold 12,613 flops.
 Chain 7 is the only one that changes clock.
-Its lockup latch (``scan_lockup_7``, a ``DLLx2_ASAP7_75t_L`` in run6) sits between ``lanes[1].lane/hold2_q[14]`` and ``regs/slot_const[420]``.
+Its lockup latch (``scan_lockup_7``, a ``DLLx1_ASAP7_75t_L`` in run8) sits between ``lanes[2].lane/operand_a[29]`` and ``regs/slot_const[317]``.
 It is clocked by ``core_clk`` and is transparent while the clock is low, so it holds the shifted bit for half a cycle and adds no shift cycle.
-The scan shift simulation of the final netlist passed a pattern through all eight chains in run6 (1,027 bits compared).
+It hangs on the same clock leaf as the flop ahead of it and is placed 0.3 um from it in run8.
+The scan shift simulation of the final netlist passed a pattern through all eight chains in run8 (1,027 bits compared).
 
 Test protocol
 -------------
@@ -573,28 +582,29 @@ Every file of one run comes from the same database, and the target fails on any 
 Each Liberty file is written in a session with its corner alone, because with several corners loaded the fast view gets the slow clock-to-output.
 The model is written without driving cells on the ports, since the timing model counts a port's driver into its arcs and a clock port's into every arc.
 It carries no derates, because ``write_timing_model`` leaves them out.
-A top that times the slice by the Liberty cell must add the block's derate margin, up to 66.6 ps at SS and 39.3 ps at FF on run6 (``runs/views.rst``).
+A top that times the slice by the Liberty cell must add the block's derate margin, up to 66.74 ps at SS and 39.32 ps at FF on run8 (the axi setup at both corners).
 The resolved func constraints name internal register pins as budget references and serve only with the netlist.
 For the Liberty cell, the clock-port budgets of ``check/wrapper_func_SS.sdc`` and ``check/wrapper_func_FF.sdc`` apply.
 
 ``make views-check`` times the wrapper by the Liberty cell and the block on its own layout, at each corner, and compares the worst setup and hold slack of each port group.
-They must agree within 20 ps, and on run6 they agreed within 14.0 ps.
+They must agree within 20 ps, and on run8 they agreed within 13.03 ps (the resets at SS).
 It also holds the abstract's pins to the database's ports and to the pin sides of the specification.
 
 Sources and open points
 =======================
 
-The outline, pins, blockages, supply straps and track grids were read from ``6_final.odb`` of run6 with OpenROAD, and the distance of the block's wires from its edges from ``6_final.def``.
-The chains were traced through ``6_final.v`` and agree with ``scan_chains.txt``.
-Clock arrivals and the paths between the domains were read with OpenSTA on ``6_final.odb`` and ``6_final.spef`` at SS and FF in one session a corner.
-The mean arrivals and the slack of the worst paths between the domains are the same as sign-off's.
-Port slacks, the clock figures of sign-off, IR drop and power are sign-off's own (``build/signoff/full`` of run6).
+The outline, pins, blockages, supply straps, track grids, wire by layer and the distance of the block's wiring from its edges were read from ``6_final.odb`` of run8 with ``scripts/integration_figures.tcl``.
+The same script derived the feed points from the M9 straps, and they equal the sources that ``signoff/rop_slice.toml`` gives the analysis.
+It traced the chains through the database from each ``scan_in`` port, and their lengths agree with ``scan_chains.txt``.
+Clock arrivals, the pulse width of the lockup latch and the paths between the domains were read by the same script with OpenSTA on ``6_final.odb`` and ``6_final.spef`` at SS and FF, in one session a corner.
+Its mean arrivals, reference registers and slacks between the domains are the same as sign-off's, and its wire lengths are within 1 um of the router's on every layer.
+Port slacks, the spread of the port registers, the recovery and shift slacks, IR drop and power are sign-off's own, read from ``build/signoff/full`` of run8 (``report.json`` and the timing tables of func at SS and FF) with ``scripts/signoff_figures.py``.
+The late arrivals of the last clock row and the skews below it are those of the block's own clock check in run8, whose late arrivals the script reads alike, and the figures of the Views section are those of run8's ``make views-check``.
 
 Not measured:
 
-* Any top reading the views. The views of run6 were built and checked against the block (``runs/views.rst``), not against a top.
+* Any top reading the views. The views of run8 were built and checked against the block, not against a top.
 * Any top-level layout. The spacing between copies is a derivation, and no DRC has been run across abutted copies or channels.
 * The drop with the top's grid, and current density (sign-off does not judge it).
 * Capture timing, and the paths from ``scan_en`` and ``test_mode``.
-* The latch fix, the twelve-run bench and the ``rop_issue`` timing changes, which came after run6.
-* The open misses of run6, one slew of 0.3203 ns at FF against 0.32 ns and the ``core_clk`` insertion of 402.6 ps at SS against 400 ps.
+* A sign-off with the slew row removed from ``tb/pending`` (commit a1f6a22), which no whole run has finished yet.

@@ -82,7 +82,7 @@ Open:
   follows a passing run.
 - Hold at FF is met by 1.64 ps in run8, on a data input of SRAM bank 7, so the margin is thin.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws.
-- The Liberty model of the block carries no derates, because `write_timing_model` leaves them out: on run6 it
+- The Liberty model of the block carries no derates, because `write_timing_model` leaves them out: it
   reads up to 66.7 ps more slack at SS than the signed-off block on run8 (39.3 ps at FF), which a top that times the
   slice by that model has to add (`runs/views.rst`). The written `shift` constraints count from other registers
   than sign-off's, 1.4 ps apart, because OpenSTA with the kit's clock-gate model leaves the gated registers
