@@ -70,7 +70,8 @@ Closed:
   run, in which dependents take their destinations from the lanes of producers at every channel rotation.
 - Hand-off views: `make views` writes the GDS, a LEF abstract, SS and FF timing models, the scan-inserted
   netlist, SPEF and resolved constraints, and the model sources, and checks the timing model against the block
-  (`runs/views.rst`). The integration notes are in `doc/integration.rst`.
+  (`runs/views.rst`). The integration notes are in `doc/integration.rst`, with the figures of run8
+  (`scripts/integration_figures.tcl`, `scripts/signoff_figures.py`).
 - Specification, interface and review table; protocol models and issue-pipeline models at 3 and 4 lanes;
   reference model with its exact check; RTL at full size (4 and 5 lanes also pass the bench); testbench of
   twelve runs; constraints for `func` and `shift`; CI.
@@ -87,7 +88,6 @@ Open:
   slice by that model has to add (`runs/views.rst`). The written `shift` constraints count from other registers
   than sign-off's, 1.4 ps apart, because OpenSTA with the kit's clock-gate model leaves the gated registers
   unclocked in shift.
-- The figures of the integration notes are those of run6.
 - Bench weaknesses are listed in `tb/pending`: a lane clock gate held open in idle cycles changes nothing a port
   shows (a survivor of an earlier mutant draw), a pixel held too long is seen only where the hold backs up to a
   port, and two RTL assertions can fire before reset from a random start.
