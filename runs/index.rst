@@ -33,6 +33,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `run6`_                    clean, one command   +12.0     0          +2.8      0         0    11,211.7    768a917
 `run7`_                    clean, one command   +6.1      0          +7.8      0         0    10,819.4    b7dd7b0
 `run8`_                    clean, one command   +19.8     0          +1.6      0         0    10,819.4    fc3b1a7
+`release-1.0`_             release sign-off     +19.8     0          +1.6      0         0    10,819.4    c7f6778
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -54,5 +55,6 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _run6: run6.rst
 .. _run7: run7.rst
 .. _run8: run8.rst
+.. _release-1.0: release.rst
 
 The hand-off views of the run6 layout and their check are recorded in ``views.rst``.

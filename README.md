@@ -11,6 +11,23 @@ SS, and the GPU carries 32 of them.
 The specification, the interface, the integration notes for the GPU top and the design review table are in
 `doc/`. The run records are in `runs/`, with their table in `runs/index.rst`.
 
+## Release 1.0
+
+Release 1.0 is commit c7f6778 (`runs/release.rst`). Its layout is run8's, built by `make signoff` in a clean
+clone of commit fc3b1a7 with an empty build folder. That command gave `SIGNOFF FAIL` on one item, the pending
+row of run7's slew misses with no miss left under it, and all 8 own checks of the layout passed. The row was
+removed and the clone fast-forwarded to c7f6778, which changes no file that the flow reads, and
+`signoff run signoff/rop_slice.toml --release` gave `SIGNOFF PASS rop_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`. The target table below is that of run8, and the release run read
+the same figures.
+
+The views (GDS, LEF abstract, SS and FF timing models, scan-inserted netlist, SPEF, resolved `func` and `shift`
+constraints, and the reference model's sources) are written by `make signoff` into `build/views` and checked
+there by `make views-check`. They are not committed: `make signoff` rebuilds them from an empty build folder,
+and `make views` from a finished flow. The open items are listed at the end of the status below. A whole
+`make signoff` from a clean clone of a1f6a22, with the row removed from the start, was still running when these
+figures were written.
+
 ## Status
 
 `LANES` is 3, the count whose first synthesis came nearest the planned size (91,859 cells, against 92,059 at
