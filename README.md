@@ -95,9 +95,9 @@ Closed:
 
 Open:
 
-- A whole `make signoff` that gives `SIGNOFF PASS`. Run8 failed only on its stale pending row, removed in
-  commit a1f6a22, and a second whole run from a clean clone of that commit has not yet ended. The release run
-  follows a passing run.
+- A whole `make signoff` that gives `SIGNOFF PASS` by itself. Run8 failed only on its stale pending row, and
+  the release run on its layout passed once the row was removed (commit c7f6778). A whole run from a clean clone
+  of commit a1f6a22 had not ended when these figures were written.
 - Hold at FF is met by 1.64 ps in run8, on a data input of SRAM bank 7, so the margin is thin.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws.
 - The Liberty model of the block carries no derates, because `write_timing_model` leaves them out: it
