@@ -34,6 +34,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `run7`_                    clean, one command   +6.1      0          +7.8      0         0    10,819.4    b7dd7b0
 `run8`_                    clean, one command   +19.8     0          +1.6      0         0    10,819.4    fc3b1a7
 `release-1.0`_             release sign-off     +19.8     0          +1.6      0         0    10,819.4    c7f6778
+`run9`_                    clean, one command   +19.8     0          +1.6      0         0    10,819.4    a1f6a22
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -56,5 +57,6 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _run7: run7.rst
 .. _run8: run8.rst
 .. _release-1.0: release.rst
+.. _run9: run9.rst
 
 The hand-off views of the run6 layout and their check are recorded in ``views.rst``.

@@ -43,3 +43,6 @@ rest on 20,000 random cycles, and the equivalence and rtl checks compare with ``
 The views of the release are those that ``make signoff`` of run8 wrote into ``build/views`` and checked
 (``make views-check``, every port group within 20 ps at SS and FF). Nothing of them is committed. They are
 rebuilt by ``make signoff`` from an empty ``build`` folder, or by ``make views`` from a finished flow.
+
+A whole ``make signoff`` from a clean clone of commit a1f6a22 (run9, ``run9.rst``) gave the same layout and
+figures, ``SIGNOFF PASS`` with 28 passed and every own check passing.

@@ -24,9 +24,10 @@ the same figures.
 The views (GDS, LEF abstract, SS and FF timing models, scan-inserted netlist, SPEF, resolved `func` and `shift`
 constraints, and the reference model's sources) are written by `make signoff` into `build/views` and checked
 there by `make views-check`. They are not committed: `make signoff` rebuilds them from an empty build folder,
-and `make views` from a finished flow. The open items are listed at the end of the status below. A whole
-`make signoff` from a clean clone of a1f6a22, with the row removed from the start, was still running when these
-figures were written.
+and `make views` from a finished flow. A whole `make signoff` from a clean clone of commit a1f6a22, which has
+the row removed from the start, then gave `SIGNOFF PASS rop_slice: 28 passed` and `9 passed, 0 failed` for the
+whole command, with the same figures as run8 (run9, `runs/run9.rst`). The open items are listed at the end of
+the status below.
 
 ## Status
 
@@ -40,7 +41,9 @@ the pending row of the slew misses of run7, which had no miss left under it. The
 a1f6a22, which changes nothing else, so run8 itself is not signed off. Every own check of the layout passed,
 and the views were built and passed their check. Run8 is the first whole run with the chain re-order fix and
 with the split of nets of more than 64 loads after placement repair (`flow/wide_nets.tcl`), which took the slew
-misses from 40 pins to none.
+misses from 40 pins to none. Run9, the same flow in a clean clone of a1f6a22, gave the same layout and
+figures and `SIGNOFF PASS` with every own check passing (`runs/run9.rst`), so the block is signed off at the
+figures below.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -62,11 +65,13 @@ misses from 40 pins to none.
 | `core_clk` skew | 60 ps SS, 40 ps FF | 51.4 ps SS, 37.9 ps FF | `scripts/check_clock.tcl` |
 | `core_clk` insertion | 400 ps SS, 250 ps FF | 396.0 ps SS, 230.3 ps FF | `scripts/check_clock.tcl` |
 | hold buffers | as few as the margin allows | 2,888, against 8,635 in run5 at LANES 4 | `runs/run8.rst` |
-| own checks | pass | 8 passed, 1 failed (the sign-off run, on the pending row) | `make signoff` |
+| own checks | pass | 8 passed, 1 failed in run8 (the sign-off run, on the pending row); 9 passed, 0 failed in run9 | `make signoff` |
 | dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
 
 Closed:
 
+- A whole `make signoff` from a clean checkout that passes: run9 from commit a1f6a22 gave `SIGNOFF PASS` and
+  every own check passed (`runs/run9.rst`), repeating run8's layout and figures.
 - Lane count by the sizing rule, with per-unit tables at 3, 4 and 5 lanes, and the planned size corrected in
   the specification (88,000 cells after the `rop_issue` timing changes).
 - Outline derived again from the LANES 3 placed area, judged at placement and global route with no overflow.
@@ -95,9 +100,6 @@ Closed:
 
 Open:
 
-- A whole `make signoff` that gives `SIGNOFF PASS` by itself. Run8 failed only on its stale pending row, and
-  the release run on its layout passed once the row was removed (commit c7f6778). A whole run from a clean clone
-  of commit a1f6a22 had not ended when these figures were written.
 - Hold at FF is met by 1.64 ps in run8, on a data input of SRAM bank 7, so the margin is thin.
 - The deck of the sign-off command runs on 72 of the 360 windows that it draws.
 - The Liberty model of the block carries no derates, because `write_timing_model` leaves them out: it
