@@ -83,8 +83,9 @@ figure = "die_aspect_ratio"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.2
 
-# outline fixed at RTL freeze, 192.024 x 173.88 um: the placed cells of the frozen
-# netlist at 48% of the area that the SRAMs and their halos leave free
+# outline with the placed cells of the frozen netlist at 48% of the area that the SRAMs and
+# their halos leave free. The LANES 3 netlist placed 46.2% of the 190.296 x 173.88 um outline,
+# so 48% gives about 32,150 um2, and the bound leaves room for rounding to rows and sites.
 [[goal]]
 figure = "die_area_um2"
-max = 33390.0
+max = 32250.0
