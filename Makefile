@@ -60,8 +60,7 @@ clean-flow:
 
 # ECO on the routed database
 # The base run's routed database is repaired once more in a variant of its own, which then gets its final
-# report and GDS. The script's last message shows that it ran to the end. The ECO with new cells and rerouting
-# (flow/eco_reroute.tcl) is not in the chain, because its detailed routing stopped with open nets.
+# report and GDS. The script's last message shows that it ran to the end.
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/eco
 ECO_LOG := $(FLOW_WORK)/logs/asap7/rop_slice/eco/6_0_eco.log
 

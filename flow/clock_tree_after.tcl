@@ -78,6 +78,7 @@ source $::env(FLOW_DIR)/scan_reorder.tcl
 # the tree is built, so they are read again here and timing is repaired against them.
 set ::clock_tree_built 1
 source $::env(ROP_FUNC_SDC)
+source $::env(FLOW_DIR)/sram_hold_margin.tcl
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

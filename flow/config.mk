@@ -35,15 +35,18 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# The outline is fixed at RTL freeze. It holds the placed cells of the frozen netlist at 48% of the free area.
-# The core top is the row edge that puts the lower edge of the north banks on a multiple of the M4 pitch
-# (130.8 um), so place_macro keeps them flush and on track.
-export DIE_AREA = 0 0 190.296 173.88
-export CORE_AREA = 1.08 1.08 189.216 172.8
+# The outline holds the placed cells of the frozen netlist at 48% of the free area (the specification's Outline
+# section). Release 1.1 took the 5.454 um that this netlist leaves over from the east strip alone, the least
+# dense region, so the banks keep their places. The core top is the row edge that puts the lower edge of the
+# north banks on a multiple of the M4 pitch (130.8 um), so place_macro keeps them flush and on track.
+export DIE_AREA = 0 0 184.842 173.88
+export CORE_AREA = 1.08 1.08 183.762 172.8
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export FREE_UTILIZATION = 48
+# The floorplan check's tolerance on that figure, in points (the specification's Outline section).
+export FREE_UTILIZATION_TOLERANCE = 0.5
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/after_floorplan.tcl
 
@@ -76,6 +79,9 @@ export SETUP_SLACK_MARGIN = 10
 # The tree stage's placement parasitics overstated FF hold by up to 11.7 ps against extraction in run5 (SRAM
 # inputs), so the margin covers that loss with 2 ps for the changed tree.
 export HOLD_SLACK_MARGIN = 14
+# The SRAM inputs are repaired to 20 ps more than that, since their hold rests on a typical view
+# (flow/sram_hold_margin.tcl, sourced by the tree stage's hook).
+export ROP_SRAM_HOLD_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2

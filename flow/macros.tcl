@@ -2,9 +2,11 @@
 # Banks 0 to 3 sit along the north core edge and 4 to 7 along the south edge, east of the intake strip. Each
 # pair (0 and 1, 2 and 3, ...) faces one vertical channel with its pin edges. Pixel p of an FP32 quad lives
 # in banks 2p and 2p+1, so each channel serves one pixel, and the north row holds the upper pixels.
+# The intake strip and the channels keep the widths set at LANES 4. The east strip was 30 um up to release 1.0
+# and gives up the 5.454 um of release 1.1's outline, so the banks stay where they were.
 set intake_width 30.0
 set channel_width 12.0
-set east_width 30.0
+set east_width 24.546
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

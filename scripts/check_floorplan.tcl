@@ -239,7 +239,9 @@ foreach inst $standard {
 }
 set utilization [expr {100.0 * $area / $free}]
 set target [setting FREE_UTILIZATION]
-judge utilization [expr {abs($utilization - $target) <= 2.0}] [format "%.1f%% of %.0f um2 free (target %s%% within 2 points)" $utilization $free $target]
+set tolerance [setting FREE_UTILIZATION_TOLERANCE]
+judge utilization [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "%.2f%% of %.0f um2 free (target %s%% within %s points)" $utilization $free $target $tolerance]
 
 # pin sides
 set misplaced {}
