@@ -812,6 +812,15 @@ The lane and factor stages aim at 0.80 ns of logic at SS LVT, leaving about 0.12
 The O2 path has the smallest budget because it starts at the SRAM output, and its figure rests on the typical-only SRAM view.
 The bank address register is loaded a full cycle before the SRAM samples it, so address, ``ce_in`` and ``we_in`` are not critical.
 
+Hold margin at the SRAM inputs
+------------------------------
+
+The SRAM's only Liberty view asks 0.050 ns of hold at every input, at every slew and at every corner.
+A requirement that moved with the corner as the kit's cells do (a BUFx4 LVT at the middle of its table takes 1.38 times its TT delay at SS and 0.75 times at FF) would be 0.069 ns at SS.
+The flow therefore repairs hold at the SRAM inputs to 20 ps more slack than the constraints ask, at both corners.
+The margin is a hold uncertainty of 28 ps on the SRAM clock pins (the constraints' 8 ps for every clock plus 20 ps) that only the flow reads.
+Sign-off reads the constraints without it, so a hold slack that sign-off reports at an SRAM pin is an estimate that rests on the typical view, and the margin stands between it and a miss.
+
 Outline
 -------
 
@@ -825,34 +834,44 @@ The halos are 2.16 um at the pin edges and 1.08 um at the others, and the banks 
 
    * - Step
      - Value
-   * - Placed standard-cell area of the frozen netlist at LANES 3 (scan flops and placement repair included)
-     - 12,027.8 um2
+   * - Placed standard-cell area of the frozen netlist (scan flops and placement repair included, tap cells not)
+     - 11,578.3 um2
    * - Free area at 48%
-     - 12,027.8 / 0.48 = 25,058 um2
+     - 11,578.3 / 0.48 = 24,121 um2
    * - Core area, free area plus SRAMs and halos
-     - 25,058 + 7,251 = 32,309 um2
+     - 24,121 + 7,251 = 31,372 um2
    * - Core height, 636 rows of 0.27 um (a row count of 4 modulo 8 keeps the north banks on the M4 tracks)
      - 171.72 um
-   * - Core width, 3,484 sites of 0.054 um
-     - 188.136 um
+   * - Core width, 3,383 sites of 0.054 um
+     - 182.682 um
    * - Die, with a 1.08 um margin on every side
-     - 190.296 x 173.88 um, 33,089 um2, aspect 1.094
+     - 184.842 x 173.88 um, 32,140 um2, aspect 1.063
 
-The placed area was read from a placement of the LANES 3 netlist on a first outline of 189.378 x 173.88 um, which had been sized from the synthesized area and the ratio of placed to synthesized area at LANES 4 (1.066).
-The intake strip, the bank channels and the east strip keep their widths of 30, 12 and 30 um, because they are set by the quad port's pins, the bank pins and the fill and evict pins, not by the lanes.
-The gap between the bank pairs takes the rest of the width (37.3 um).
-At LANES 4 the outline was 192.024 x 173.88 um, from 12,168.5 um2 of placed cells.
-The outline is fixed at RTL freeze and does not change from then on.
+The placed area is that of the legalized placement of release 1.0, the frozen netlist with the three timing changes to ``rop_issue`` described under RTL freeze.
+At 3,383 sites the free area is 24,119 um2, which that placement fills to 48.00%.
+
+The core keeps its height, so the north banks stay on the M4 tracks and the west and east edges keep their pin lengths.
+The width comes out of the east strip alone, which falls from 30 to 24.546 um, and the banks keep their places.
+At global placement of the LANES 3 netlist the east strip was the least dense region (38.2%, against 45.5% in the west strip, 41.9% and 51.1% in the north and south bank rows and 54.1% in the middle band), and its far side was the least congested part of the map.
+Its width is not set by its pins, which lie along the edge at a pitch of 0.58 um (302 pins on 173.88 um), but by the fill and evict port registers and the fill queue behind them.
+The west strip keeps 30 um for the 512 quad port registers at its pins, and the bank channels keep 12 um, because each faces the 2 x 139 signal pins of two banks and takes the bank address registers, the bank clock gates and the SRAM hold buffers.
+The gap between the bank pairs stays at 37.256 um, because narrowing it would take cells from the middle band, the densest region.
+
+The floorplan check passes utilization within 0.5 points of 48%.
+Rounding the width to a whole site moves the figure by 0.005 points, and the placed area of one netlist has moved by up to 0.1% (0.05 points) between placements of it on outlines of different width.
+The tolerance leaves the rest for repair after placement on a new outline, and the release 1.0 placement, at 46.21%, fails it.
 
 RTL freeze
 ----------
 
 The RTL was first frozen as of commit e4d6f73 at LANES 4.
 Commit 768a917 set LANES to 3 by the sizing rule above.
-The RTL is frozen again as of that commit, and the outline above is fixed with it.
+The RTL is frozen again as of that commit.
 From then on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason.
 The timing changes to ``rop_issue`` above are such changes, made for the setup misses of the LANES 3 layout at global route.
-The outline stays as frozen, and the placed cells fill 46.1% of its free area after them, within two points of the 48% that sized it.
+The outline of 190.296 x 173.88 um, sized from the LANES 3 netlist before those changes, stayed fixed up to release 1.0, where the placed cells filled 46.2% of its free area.
+Release 1.1 sized the outline again, on the same RTL, from the placed area of that netlist, and the outline above is frozen as of commit 88524fc.
+At LANES 4 the outline was 192.024 x 173.88 um, from 12,168.5 um2 of placed cells.
 
 Area by region
 ==============

@@ -13,7 +13,6 @@ set left [expr {[$core xMin] / $dbu}]
 set right [expr {[$core xMax] / $dbu}]
 set bottom [expr {[$core yMin] / $dbu}]
 set top [expr {[$core yMax] / $dbu}]
-set strip 30.0
 
 # keep-outs: banks and halos
 set halo_x 2.16
@@ -21,6 +20,8 @@ set halo_y 1.08
 set keepouts {}
 set row_bottom $top
 set row_top $bottom
+set banks_west $right
+set banks_east $left
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -31,6 +32,8 @@ foreach inst [$block getInsts] {
   set y0 [expr {max([$box yMin] / $dbu - $halo_y, $bottom)}]
   set y1 [expr {min([$box yMax] / $dbu + $halo_y, $top)}]
   lappend keepouts [list $x0 $y0 $x1 $y1]
+  set banks_west [expr {min($banks_west, [$box xMin] / $dbu)}]
+  set banks_east [expr {max($banks_east, [$box xMax] / $dbu)}]
   if {[$box yMin] / $dbu - $bottom < 1.0} {
     set row_top [expr {max($row_top, $y1)}]
   } else {
@@ -38,12 +41,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The strips run from the core edges to the bank rows.
 set regions [list \
-  "west strip"      $left                    $bottom      [expr {$left + $strip}]  $top \
-  "south bank row"  [expr {$left + $strip}]  $bottom      [expr {$right - $strip}] $row_top \
-  "middle band"     [expr {$left + $strip}]  $row_top     [expr {$right - $strip}] $row_bottom \
-  "north bank row"  [expr {$left + $strip}]  $row_bottom  [expr {$right - $strip}] $top \
-  "east strip"      [expr {$right - $strip}] $bottom      $right                   $top]
+  "west strip"      $left        $bottom      $banks_west  $top \
+  "south bank row"  $banks_west  $bottom      $banks_east  $row_top \
+  "middle band"     $banks_west  $row_top     $banks_east  $row_bottom \
+  "north bank row"  $banks_west  $row_bottom  $banks_east  $top \
+  "east strip"      $banks_east  $bottom      $right       $top]
 
 proc overlap {a0 a1 b0 b1} {
   return [expr {max(0.0, min($a1, $b1) - max($a0, $b0))}]
