@@ -123,8 +123,8 @@ VIEW_SPEF := $(ECO_RESULTS)/6_final.spef
 VIEW_ENV = ROP_ODB=$(FINAL) ROP_SPEF=$(VIEW_SPEF) ROP_LIBRARIES=$(VIEWS)/libraries.txt ROP_VIEWS_DIR=$(VIEWS) \
 	ROP_CHECK_DIR=$(VIEWS)/check
 VIEW_FILES := rop_slice.gds rop_slice.lef rop_slice.v model/rop_model_pkg.sv model/BUILD.txt \
-	$(foreach corner,$(VIEW_CORNERS),rop_slice_$(corner).lib rop_slice_$(corner).spef rop_slice_func_$(corner).sdc \
-	rop_slice_shift_$(corner).sdc)
+	$(foreach corner,$(VIEW_CORNERS),rop_slice_$(corner).lib rop_slice_$(corner)_early.lib rop_slice_$(corner).spef \
+	rop_slice_func_$(corner).sdc rop_slice_shift_$(corner).sdc)
 VIEW_SESSIONS := view-abstract $(foreach corner,$(VIEW_CORNERS),view-liberty-$(corner) view-sdc-func-$(corner) \
 	view-sdc-shift-$(corner))
 
@@ -151,9 +151,13 @@ view-abstract:
 	ROP_VIEW=abstract $(VIEW_ENV) openroad -no_init -exit -threads 1 scripts/write_views.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 
+# write_timing_model leaves the derates out, so the session keeps its model in check/ with the port figures
+# that derate it, and scripts/derate_model.py writes the late and the early library from them.
 view-liberty-SS view-liberty-FF: view-liberty-%:
 	ROP_VIEW=liberty ROP_CORNER=$* $(VIEW_ENV) openroad -no_init -exit -threads 1 scripts/write_views.tcl \
 	  > $(VIEWS)/logs/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/liberty_$*.log; exit 1; }
+	python3 scripts/derate_model.py $(VIEWS)/check/rop_slice_$*_underated.lib $(VIEWS)/check/derates_$*.txt \
+	  $(VIEWS)/rop_slice_$*.lib $(VIEWS)/rop_slice_$*_early.lib
 
 view-sdc-func-SS view-sdc-func-FF view-sdc-shift-SS view-sdc-shift-FF: view-sdc-%:
 	ROP_VIEW=sdc ROP_MODE=$(word 1,$(subst -, ,$*)) ROP_CORNER=$(word 2,$(subst -, ,$*)) $(VIEW_ENV) \
@@ -169,11 +173,16 @@ views-check:
 views-abstract-check:
 	ROP_ODB=$(FINAL) ROP_LEF=$(VIEWS)/rop_slice.lef openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
+# The model is read as a top must read it: the late library for max analysis, the early one for min. Other
+# models can be checked by naming them (VIEW_LATE and VIEW_EARLY, where $$* stands for the corner).
+VIEW_LATE = $(VIEWS)/rop_slice_$*.lib
+VIEW_EARLY = $(VIEWS)/rop_slice_$*_early.lib
+
 views-timing-SS views-timing-FF: views-timing-%:
 	ROP_STEP=block ROP_CORNER=$* ROP_SDC=$(VIEWS)/rop_slice_func_$*.sdc $(VIEW_ENV) openroad -no_init -exit -threads 1 scripts/check_views.tcl \
 	  > $(VIEWS)/logs/check_block_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/check_block_$*.log; exit 1; }
-	ROP_STEP=model ROP_CORNER=$* ROP_LIB=$(VIEWS)/rop_slice_$*.lib ROP_SDC=$(VIEWS)/rop_slice_func_$*.sdc $(VIEW_ENV) \
-	  sta -no_init -exit -threads 1 scripts/check_views.tcl
+	ROP_STEP=model ROP_CORNER=$* ROP_LIB=$(VIEW_LATE) ROP_LIB_EARLY=$(VIEW_EARLY) ROP_SDC=$(VIEWS)/rop_slice_func_$*.sdc \
+	  $(VIEW_ENV) sta -no_init -exit -threads 1 scripts/check_views.tcl
 
 # checks of the placed design
 signoff-early:

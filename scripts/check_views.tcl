@@ -1,21 +1,21 @@
 # Compares the timing model of the block with the block's own timing, one corner a session, in two steps:
 #   ROP_STEP=block  openroad -no_init -exit scripts/check_views.tcl
 #     the final database with its parasitics and the func constraints: each port group's worst setup and hold
-#     slack, as signed off and without the derates, and the clock arrivals that the budgets count from, into
+#     slack as signed off, with the derates, and the clock arrivals that the budgets count from, into
 #     ROP_CHECK_DIR with the wrapper's netlist
 #   ROP_STEP=model  sta -no_init -exit scripts/check_views.tcl
-#     a wrapper that instantiates the slice by its Liberty cell (ROP_LIB), with the block's resolved func
-#     constraints (ROP_SDC) counted from the clock ports: the same figures, compared with the block's
+#     a wrapper that instantiates the slice by its Liberty cell, read as a top must read it (ROP_LIB with -max,
+#     ROP_LIB_EARLY with -min, the constraints' derates on and the slice's cell left out of them), with the
+#     block's resolved func constraints (ROP_SDC) counted from the clock ports: the same figures, compared
+#     with the block's
 # ROP_CORNER is SS or FF, and ROP_LIBRARIES the file in which the flow listed its Liberty files. ROP_ODB and
 # ROP_SPEF name the final database and its parasitics.
-#
-# write_timing_model leaves the constraints' derates out of the model, so both sides are compared without
-# them, and the model's gap to the signed-off figures is printed beside.
 set corner $::env(ROP_CORNER)
 set step $::env(ROP_STEP)
 set dir $::env(ROP_CHECK_DIR)
 
-# Port groups as the func constraints budget them. The resets have no hold check there (set_false_path -hold).
+# Port groups as the func constraints budget them, their inputs and outputs apart: the outputs' hold reads the
+# early library alone. The resets have no hold check there (set_false_path -hold).
 set groups {
   quad {quad_*}
   fill/evict {fill_* evict_*}
@@ -23,14 +23,19 @@ set groups {
   scan/test {scan_* test_mode}
   resets {core_rst_n cfg_rst_n}
 }
-set checks {quad {setup hold} fill/evict {setup hold} axi {setup hold} scan/test {setup hold} resets setup}
+set checks {
+  {quad in} {setup hold} {quad out} {setup hold}
+  {fill/evict in} {setup hold} {fill/evict out} {setup hold}
+  {axi in} {setup hold} {axi out} {setup hold}
+  {scan/test in} {setup hold} {scan/test out} {setup hold}
+  {resets in} setup
+}
 
-# The model approximates the block: its arcs interpolate tables, each port's load is lumped into one
-# capacitance, and its clock tree starts from an ideal edge where the block's starts from the edge of the clock
-# port's driver (172 ps at SS). With the derates out on both sides, run6 differed by 14.0 ps at most (the resets
-# at SS, from that edge) and by 7.3 ps elsewhere, while a clock port's driver left in the model moved the quad,
-# fill/evict and scan/test groups by 19 to 86 ps.
-set tolerance 20.0
+# The model must never read more slack than the signed-off block, but it may by its own error. Its clock-to-output
+# tables stand up to 14 ps above the block's own arrival at the 4 fF port load, with or without the derates, which
+# is pessimistic in setup and optimistic by as much in hold at the outputs: 12.8 ps on run9 (quad outputs at SS).
+# The inputs' error, from interpolation, lumped loads and the ideal clock edge, reached 9.2 ps (run7).
+set tolerance 15.0
 
 proc fail {message} {
   puts "FAIL  views-check $::corner: $message"
@@ -40,21 +45,20 @@ proc fail {message} {
 # The worst slack in ps of the paths from a group's inputs or to its outputs, and the path, or {} without one.
 # The model holds only checks against a clock, so ends that no clock checks are left out: the resets'
 # set_max_delay also ends at gates of the synchronizers.
-proc worst {side patterns} {
+proc worst {side patterns direction} {
+  set option [dict get {in -from out -to} $direction]
+  set ports [get_ports -quiet -filter "direction == [dict get {in input out output} $direction]" $patterns]
+  if {![llength $ports]} {
+    return {}
+  }
   set worst {}
-  foreach {direction option} {input -from output -to} {
-    set ports [get_ports -quiet -filter "direction == $direction" $patterns]
-    if {![llength $ports]} {
+  foreach end [find_timing_paths -path_delay $side $option $ports -group_path_count 100 -endpoint_path_count 1] {
+    if {[$end target_clk] eq "NULL"} {
       continue
     }
-    foreach end [find_timing_paths -path_delay $side $option $ports -group_path_count 100 -endpoint_path_count 1] {
-      if {[$end target_clk] eq "NULL"} {
-        continue
-      }
-      set slack [expr {[$end slack] * 1e12}]
-      if {![llength $worst] || $slack < [lindex $worst 0]} {
-        set worst [list $slack $end]
-      }
+    set slack [expr {[$end slack] * 1e12}]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack $end]
     }
   }
   return $worst
@@ -62,9 +66,10 @@ proc worst {side patterns} {
 
 proc figures {} {
   set found {}
-  foreach {group patterns} $::groups {
+  foreach key [dict keys $::checks] {
+    lassign $key group direction
     foreach {kind side} {setup max hold min} {
-      dict set found $group $kind [lindex [worst $side $patterns] 0]
+      dict set found $key $kind [lindex [worst $side [dict get $::groups $group] $direction] 0]
     }
   }
   return $found
@@ -102,11 +107,8 @@ if {$step eq "block"} {
   report_worst_slack -min
   set signed [figures]
 
-  # Without the derates, which write_timing_model leaves out of the model. The block counts each budget from
-  # the late arrival at its register in setup and the early one in hold, and the resolved constraints name
-  # the register of each clock.
-  unset_timing_derate
-  set own [figures]
+  # The block counts each budget from the late arrival at its register in setup and the early one in hold,
+  # with the derates, and the resolved constraints name the register of each clock.
   set handle [open $::env(ROP_SDC)]
   set text [read $handle]
   close $handle
@@ -119,17 +121,22 @@ if {$step eq "block"} {
     }
     set vertex [lindex [[get_pins [lindex $names 0]] vertices] 0]
     dict set clocks $clock pin [lindex $names 0]
-    dict set clocks $clock mean [mean_clock_arrival $clock]
     foreach {side name} {min early max late} {
       dict set clocks $clock $name [expr {[[sta::vertex_worst_arrival_path_rf $vertex rise $side] arrival] * 1e12}]
     }
   }
+
+  # The derates are taken out for the releases below, and for the block's figures without them, which are
+  # printed beside.
+  unset_timing_derate
+  set own [figures]
+
   # The block bounds each reset without the clock's latency, which the model's arcs hold from the clock port
   # on: the wrapper releases the reset at the early arrival, counted from the port, at the register where its
   # worst path ends.
   set releases {}
   foreach {port clock} {core_rst_n core_clk cfg_rst_n cfg_clk} {
-    set path [worst max $port]
+    set path [worst max $port in]
     if {![llength $path]} {
       fail "$port has no setup path in the block"
     }
@@ -203,7 +210,12 @@ suppress_msg 1212
 foreach library $libraries {
   read_liberty $library
 }
-read_liberty $::env(ROP_LIB)
+foreach {option name} {-max ROP_LIB -min ROP_LIB_EARLY} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    fail "$name names no readable model"
+  }
+  read_liberty $option $::env($name)
+}
 read_verilog $dir/wrapper.v
 link_design rop_slice_wrapper
 
@@ -214,6 +226,7 @@ set handle [open $::env(ROP_SDC)]
 set text [string map [list "\\\n" ""] [read $handle]]
 close $handle
 set lines {}
+set derates 0
 foreach line [split $text \n] {
   if {[regexp {^\s*(#|$)} $line] || [regexp {^current_design } $line]} {
     continue
@@ -226,30 +239,39 @@ foreach line [split $text \n] {
     set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
     set line "set_${direction}_delay $delay -clock \[get_clocks {$clock}\] $side -add_delay $ports"
   }
+  incr derates [regexp {^set_timing_derate } $line]
   lappend lines $line
+}
+if {$derates == 0} {
+  fail "$::env(ROP_SDC) holds no derates"
 }
 dict for {port release} $releases {
   lassign $release delay clock
   lappend lines "set_input_delay $delay -clock \[get_clocks {$clock}\] \[get_ports {$port}\]"
 }
+
+# The model carries the block's own derates, so the top leaves the slice's cell out of its own.
+foreach side {early late} {
+  lappend lines "set_timing_derate -$side -cell_delay 1.0 \[get_cells slice\]"
+  lappend lines "set_timing_derate -$side -cell_check 1.0 \[get_cells slice\]"
+}
 set handle [open $dir/wrapper_func_$corner.sdc w]
 puts $handle [join $lines \n]
 close $handle
 read_sdc $dir/wrapper_func_$corner.sdc
-unset_timing_derate
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set model [figures]
 
 dict for {clock values} $clocks {
-  puts [format "NOTE  %s %s: mean arrival %.1f ps; budgets move by %.1f ps in setup and %.1f ps in hold, the arrivals at %s" \
-    $corner $clock [dict get $values mean] [dict get $values late] [dict get $values early] [dict get $values pin]]
+  puts [format "NOTE  %s %s: budgets move by %.1f ps in setup and %.1f ps in hold, the derated arrivals at %s" \
+    $corner $clock [dict get $values late] [dict get $values early] [dict get $values pin]]
 }
 dict for {port release} $releases {
   puts [format "NOTE  %s %s: released at %.1f ps after the %s port, the early arrival at %s" $corner $port {*}$release]
 }
 set failed 0
-set gap {}
+set worst {}
 dict for {group kinds} $checks {
   set words {}
   set ok 1
@@ -258,36 +280,39 @@ dict for {group kinds} $checks {
     set model_slack [dict get $model $group $kind]
     set signed_slack [dict get $signed $group $kind]
     if {$kind ni $kinds} {
-      if {$own_slack ne "" || $model_slack ne ""} {
+      if {$signed_slack ne "" || $model_slack ne ""} {
         set ok 0
       }
-      lappend words "$kind [show $own_slack] block, [show $model_slack] model (none wanted)"
+      lappend words "$kind [show $signed_slack] block, [show $model_slack] model (none wanted)"
     } elseif {$own_slack eq "" || $model_slack eq "" || $signed_slack eq ""} {
       set ok 0
-      lappend words "$kind [show $own_slack] block, [show $model_slack] model: a path is missing"
+      lappend words "$kind [show $signed_slack] block, [show $model_slack] model: a path is missing"
     } else {
-      set difference [expr {$model_slack - $own_slack}]
-      if {abs($difference) > $tolerance} {
+      set difference [expr {$model_slack - $signed_slack}]
+      if {$difference > $tolerance} {
         set ok 0
       }
-      lappend words [format "%s %+.2f block, %+.2f model, difference %+.2f" $kind $own_slack $model_slack $difference]
-      set over [expr {$model_slack - $signed_slack}]
-      if {![llength $gap] || $over > [lindex $gap 0]} {
-        set gap [list $over "$group $kind, [format %+.2f $signed_slack] signed off"]
+      lappend words [format "%s %+.2f block, %+.2f model, difference %+.2f" $kind $signed_slack $model_slack $difference]
+      if {![llength $worst] || $difference > [lindex $worst 0]} {
+        set worst [list $difference "$group $kind"]
       }
     }
   }
-  puts [format "%s  %s %-10s %s (tolerance %.0f ps)" [expr {$ok ? "PASS" : "FAIL"}] $corner $group [join $words {; }] $tolerance]
+  puts [format "%s  %s %-14s %s (tolerance %.0f ps)" [expr {$ok ? "PASS" : "FAIL"}] $corner $group [join $words {; }] $tolerance]
   incr failed [expr {!$ok}]
 }
-if {[llength $gap]} {
-  puts [format "NOTE  %s: the model has no derates, and reads up to %.2f ps more slack than the signed-off block (%s)" \
-    $corner {*}$gap]
+if {![llength $worst]} {
+  fail "no group has both figures"
 }
-set reason "the model's own error: table interpolation, lumped port loads and the ideal clock edge"
-if {$failed} {
-  puts [format "views-check %s: FAIL, %d of %d groups beyond %.0f ps, %s" $corner $failed [dict size $checks] $tolerance $reason]
+lassign $worst difference where
+if {$difference > 0} {
+  set reading [format "reads at most %.2f ps more slack than the block (%s)" $difference $where]
 } else {
-  puts [format "views-check %s: PASS, %d groups within %.0f ps, %s" $corner [dict size $checks] $tolerance $reason]
+  set reading [format "reads at least %.2f ps less slack than the block (%s)" [expr {-$difference}] $where]
+}
+if {$failed} {
+  puts [format "views-check %s: FAIL, %d of %d groups optimistic beyond %.0f ps; the model %s" $corner $failed [dict size $checks] $tolerance $reading]
+} else {
+  puts [format "views-check %s: PASS, no group optimistic beyond %.0f ps; the model %s" $corner $tolerance $reading]
 }
 exit [expr {$failed > 0}]

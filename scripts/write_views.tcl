@@ -2,7 +2,8 @@
 # Writes one hand-off view of the final layout into ROP_VIEWS_DIR, and stops with an error when it can't.
 # ROP_VIEW names the view:
 #   abstract  the LEF abstract and the scan-inserted netlist
-#   liberty   the timing model of the func mode at ROP_CORNER (SS or FF)
+#   liberty   the timing model of the func mode at ROP_CORNER (SS or FF) without derates, and the port
+#             figures with and without them that scripts/derate_model.py derates it by
 #   sdc       the constraints of ROP_MODE (func or shift) at ROP_CORNER, resolved
 # ROP_ODB names the final database, ROP_SPEF its parasitics, and ROP_LIBRARIES the file in which the flow
 # listed its Liberty files (make print-SLOW_LIB_FILES print-FAST_LIB_FILES).
@@ -82,7 +83,58 @@ report_worst_slack -max
 report_worst_slack -min
 
 if {$view eq "liberty"} {
-  write_timing_model -library_name rop_slice_$corner -cell_name rop_slice $out/rop_slice_$corner.lib
+  # write_timing_model leaves the derates out. The model it writes is kept in ROP_CHECK_DIR, and
+  # scripts/derate_model.py adds the derates to it from the figures below.
+  write_timing_model -library_name rop_slice_$corner -cell_name rop_slice $::env(ROP_CHECK_DIR)/rop_slice_${corner}_underated.lib
+
+  # port figures with and without the derates
+  proc arrival {pin rf side} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf $side]
+    if {$path eq "NULL"} {
+      return none
+    }
+    return [format %.4f [expr {[$path arrival] * 1e12}]]
+  }
+
+  # The arrivals are read from the graph, so a full search comes first.
+  proc port_figures {} {
+    report_worst_slack -max
+    report_worst_slack -min
+    set found {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      set pin [sta::get_port_pin $port]
+      set direction [get_property $port direction]
+      if {$direction ni {input output}} {
+        continue
+      }
+      foreach rf {rise fall} {
+        foreach side {max min} {
+          dict set found "$name arrival_$side $rf" [arrival $pin $rf $side]
+          if {$direction eq "input"} {
+            dict set found "$name slack_$side $rf" [get_property $port slack_${side}_$rf]
+          }
+        }
+      }
+    }
+    # The clock-tree arcs follow the registers that the budgets count from, which take the rising edge.
+    foreach key [array names ::clock_arrival::chosen] {
+      lassign [split $key ,] clock
+      foreach side {max min} {
+        dict set found "$clock tree_$side rise" [arrival $::clock_arrival::chosen($key) rise $side]
+      }
+    }
+    return $found
+  }
+
+  set derated [port_figures]
+  unset_timing_derate
+  set plain [port_figures]
+  set handle [open $::env(ROP_CHECK_DIR)/derates_$corner.txt w]
+  dict for {key value} $plain {
+    puts $handle "$key $value [dict get $derated $key]"
+  }
+  close $handle
   exit 0
 }
 
