@@ -156,12 +156,15 @@ def main():
     name = match.group(1)
     margins = Margins(read_figures(args.figures))
 
+    libraries = []
     for edge, path, library in (("late", args.late, name), ("early", args.early, f"{name}_early")):
         note = (f"derated by {GENERATOR} from the write_timing_model output, with {edge} clock-to-output arcs, "
                 f"to be read with read_liberty -{'max' if edge == 'late' else 'min'}")
         written, counts = derate(lines, margins, edge, library, note)
+        libraries.append((path, [f"/* {note} */\n"] + written, counts))
+
+    for path, written, counts in libraries:
         with open(path, "w") as handle:
-            handle.write(f"/* {note} */\n")
             handle.writelines(written)
         print(f"derate_model: {path}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
     for port, kind, rf, margin in margins.clamped:
