@@ -174,7 +174,7 @@ views-abstract-check:
 	ROP_ODB=$(FINAL) ROP_LEF=$(VIEWS)/rop_slice.lef openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 
 # The model is read as a top must read it: the late library for max analysis, the early one for min. Other
-# models can be checked by naming them (VIEW_LATE and VIEW_EARLY, where $$* stands for the corner).
+# models can be checked by naming them (VIEW_LATE and VIEW_EARLY, in which $* stands for the corner).
 VIEW_LATE = $(VIEWS)/rop_slice_$*.lib
 VIEW_EARLY = $(VIEWS)/rop_slice_$*_early.lib
 

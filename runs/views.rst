@@ -135,3 +135,116 @@ resets      FF      +1089.55     +1084.90 (-4.65)   none        none
 ==========  ======  ===========  =================  ==========  ==============
 
 The largest difference was 12.0 ps, under the tolerance of 20 ps that was set on run6.
+
+Derated timing models
+---------------------
+
+The func constraints derate cell and net delays by 0.95 early and 1.05 late, and the SRAM's own delays by 0.90
+and 1.10. ``write_timing_model`` leaves the derates out, so its model read up to 66.7 ps more setup slack at SS
+and 39.3 ps at FF than the signed-off block, and a top timed from it would have been optimistic.
+
+The liberty session of ``scripts/write_views.tcl`` now keeps the model that ``write_timing_model`` writes as
+``check/rop_slice_SS_underated.lib`` (``_FF`` alike). On the same timing graph it writes each port's worst slack
+and arrival, with the derates and without them, into ``check/derates_SS.txt``. ``scripts/derate_model.py``
+derives a margin for every arc from these figures and writes two libraries a corner, which name the script in
+a comment:
+
+======================================================  =====================  ==========================================
+file in ``build/views``                                 read with              clock-to-output arcs
+======================================================  =====================  ==========================================
+``rop_slice_SS.lib``, ``rop_slice_FF.lib``              ``read_liberty -max``  the latest derated arrival at the port
+``rop_slice_SS_early.lib``, ``rop_slice_FF_early.lib``  ``read_liberty -min``  the earliest derated arrival at the port
+======================================================  =====================  ==========================================
+
+One table can't be late for a top's setup and early for its hold, so the clock-to-output arcs differ between
+the two files. The setup and hold arcs are the same in both. A check arc grows by the slack that its port loses
+to the derates, less the change of the port's own arrival, because that change is the reference register's
+derate and belongs to the top's side of the budget. A margin below zero would be written as zero, and none was.
+Each clock-to-output table is scaled by the ratio of the derated arrival to the model's own value, which is the
+latest path without derates. The clock-tree arcs are scaled alike. On run9 the margins were:
+
+================================  ==================  ==================
+arc                               SS                  FF
+================================  ==================  ==================
+setup, added                      1.2 to 43.6 ps      0.7 to 26.4 ps
+hold, added                       15.0 to 25.2 ps     9.3 to 14.4 ps
+clock to output, late library     x 1.050             x 1.050
+clock to output, early library    x 0.897 to 0.916    x 0.905 to 0.922
+clock tree, max and min           x 1.05, x 0.95      x 1.05, x 0.95
+================================  ==================  ==================
+
+The early factors are below 0.95 because the earliest path to an output is shorter than the latest even
+without derates (447.5 against 470.9 ps at ``evict_valid``, SS). A top reads the pair at each corner, the late
+file with ``-max`` and the early one with ``-min``, and leaves the slice's instances out of its own derates
+(``set_timing_derate -early 1.0`` and ``-late 1.0``, with ``-cell_delay`` and ``-cell_check``), since the arcs
+already hold the block's. A top that derates them again is pessimistic by 5% of each clock-to-output delay.
+A top that reads the late file alone is optimistic in hold at the outputs. Read so, the check failed every
+output group, by up to 78.7 ps at SS and 47.2 ps at FF (axi and quad outputs).
+
+``make views-check`` now reads the pair in that way, with the derates of the written func constraints on and
+the slice left out of them, and compares it with the block as signed off, derates included. The budgets move
+by the reference register's derated arrival, late in setup and early in hold. Each group's inputs and outputs
+are compared apart, because only the outputs' hold reads the early file. A group fails when the model reads
+more slack than the block by over 15 ps. Less slack is allowed and printed.
+
+The tolerance covers the model's own error. The clock-to-output tables of ``write_timing_model`` stand up to
+14 ps above the block's own arrival at the 4 fF port load (about 483 against 470.9 ps at ``evict_valid``, SS),
+so the outputs read up to 14.5 ps less setup slack and up to 12.8 ps more hold slack than the block. The inputs' error reached 9.2 ps on
+run7, from interpolation, lumped port loads and the ideal clock edge. A copy of the check without derates on
+either side, run once with the model that ``write_timing_model`` wrote, gave output setup differences of -11.0
+to -13.8 ps at SS, so this error comes with that model and not with the derates.
+
+``make views`` ran on the run9 build (its ``build/flow`` linked into an empty ``build`` folder) with the views
+code described here in 6.4 minutes and passed. A liberty session took 2.4 minutes and 1.5 GB. The block sessions of
+the check gave sign-off's own figures, setup +19.80 ps at SS and hold +1.64 ps at FF. Slacks in ps with the
+derates, the model read as a top must read it, before (``write_timing_model`` alone) and after; the difference
+is the model's less the block's:
+
+==============  ======  ========  =================  =================  =======  ================  ================
+group           corner  setup     setup before       setup after        hold     hold before       hold after
+                        block                                           block
+==============  ======  ========  =================  =================  =======  ================  ================
+quad in         SS      +25.08    +54.74 (+29.66)    +25.99 (+0.91)     +31.70   +46.79 (+15.09)   +31.53 (-0.17)
+quad out        SS      +359.09   +367.63 (+8.54)    +346.03 (-13.06)   +130.12  +184.64 (+54.52)  +142.96 (+12.84)
+fill/evict in   SS      +112.30   +148.17 (+35.87)   +119.14 (+6.84)    +28.80   +45.47 (+16.67)   +29.56 (+0.76)
+fill/evict out  SS      +400.88   +414.13 (+13.24)   +389.35 (-11.53)   +88.69   +139.30 (+50.60)  +101.12 (+12.43)
+axi in          SS      +508.30   +553.71 (+45.40)   +510.12 (+1.81)    +21.83   +41.88 (+20.06)   +21.58 (-0.25)
+axi out         SS      +992.70   +1004.96 (+12.26)  +978.22 (-14.48)   +95.45   +151.29 (+55.83)  +106.94 (+11.48)
+scan/test in    SS      +273.81   +293.25 (+19.44)   +274.77 (+0.96)    +6.10    +22.70 (+16.60)   +6.57 (+0.47)
+scan/test out   SS      +248.43   +262.66 (+14.23)   +235.81 (-12.62)   +116.87  +170.87 (+54.00)  +128.73 (+11.86)
+resets in       SS      +1066.28  +1054.41 (-11.88)  +1053.14 (-13.15)  none     none              none
+quad in         FF      +208.20   +232.17 (+23.98)   +214.23 (+6.03)    +9.37    +14.15 (+4.77)    +3.46 (-5.91)
+quad out        FF      +441.33   +441.50 (+0.17)    +428.89 (-12.44)   +64.52   +99.19 (+34.66)   +76.40 (+11.87)
+fill/evict in   FF      +312.59   +336.53 (+23.94)   +317.08 (+4.49)    +10.46   +14.37 (+3.91)    +4.65 (-5.81)
+fill/evict out  FF      +513.55   +515.29 (+1.74)    +500.87 (-12.67)   +41.96   +74.38 (+32.42)   +53.52 (+11.56)
+axi in          FF      +783.27   +811.02 (+27.75)   +784.62 (+1.34)    +5.18    +17.01 (+11.84)   +5.06 (-0.11)
+axi out         FF      +1092.87  +1100.63 (+7.76)   +1086.03 (-6.84)   +46.88   +76.05 (+29.17)   +53.19 (+6.31)
+scan/test in    FF      +375.21   +393.11 (+17.90)   +381.31 (+6.11)    +5.56    +11.22 (+5.66)    -0.28 (-5.84)
+scan/test out   FF      +373.91   +378.49 (+4.58)    +362.74 (-11.17)   +59.87   +93.41 (+33.54)   +70.54 (+10.68)
+resets in       FF      +1088.68  +1083.67 (-5.02)   +1082.94 (-5.75)   none     none              none
+==============  ======  ========  =================  =================  =======  ================  ================
+
+The reset arcs grow only by the derate of the wire to the synchronizers, because the block bounds that wire
+without the clock's latency. Note that the model reads the scan/test inputs' hold at FF as -0.28 ps, 5.84 ps
+below the block's +5.56 ps, so a top that times the slice from the model sees a hold miss there that the block
+does not have.
+
+The model that ``write_timing_model`` wrote, read as both files
+(``make views-timing-SS VIEW_LATE='$(VIEWS)/check/rop_slice_$*_underated.lib' VIEW_EARLY=...`` alike), failed at
+both corners::
+
+   FAIL  SS axi in         setup +508.30 block, +553.71 model, difference +45.40; hold +21.83 block, +41.88 model, difference +20.06 (tolerance 15 ps)
+   FAIL  SS axi out        setup +992.70 block, +1004.96 model, difference +12.26; hold +95.45 block, +151.29 model, difference +55.83 (tolerance 15 ps)
+   PASS  SS resets in      setup +1066.28 block, +1054.41 model, difference -11.88; hold none block, none model (none wanted) (tolerance 15 ps)
+   views-check SS: FAIL, 8 of 9 groups optimistic beyond 15 ps; the model reads at most 55.83 ps more slack than the block (axi out hold)
+   FAIL  FF quad in        setup +208.20 block, +232.17 model, difference +23.98; hold +9.37 block, +14.15 model, difference +4.77 (tolerance 15 ps)
+   views-check FF: FAIL, 8 of 9 groups optimistic beyond 15 ps; the model reads at most 34.66 ps more slack than the block (quad out hold)
+
+The check also stopped with exit 1 when the early library was missing, and when the constraints held no
+derates. ``scripts/derate_model.py`` stopped without writing either file when a figure was missing or
+unparsed.
+
+Not checked: a top reading the pair, in OpenSTA or another timer (the check's wrapper holds the slice and its
+port drivers only), and a top that leaves its derates on the slice. Whether another timer honours a separate
+``-min`` library the way OpenSTA does was not looked at. The views were built on run9 alone, so the spread of
+the model's own error over layouts rests on run6 and run7, which were measured without derates.
