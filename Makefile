@@ -152,7 +152,8 @@ view-abstract:
 	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 
 # write_timing_model leaves the derates out, so the session keeps its model in check/ with the port figures
-# that derate it, and scripts/derate_model.py writes the late and the early library from them.
+# that derate it and pin its output tables, and scripts/derate_model.py writes the late and the early library
+# from them.
 view-liberty-SS view-liberty-FF: view-liberty-%:
 	ROP_VIEW=liberty ROP_CORNER=$* $(VIEW_ENV) openroad -no_init -exit -threads 1 scripts/write_views.tcl \
 	  > $(VIEWS)/logs/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/liberty_$*.log; exit 1; }

@@ -31,11 +31,12 @@ set checks {
   {resets in} setup
 }
 
-# The model must never read more slack than the signed-off block, but it may by its own error. Its clock-to-output
-# tables stand up to 14 ps above the block's own arrival at the 4 fF port load, with or without the derates, which
-# is pessimistic in setup and optimistic by as much in hold at the outputs: 12.8 ps on run9 (quad outputs at SS).
-# The inputs' error, from interpolation, lumped loads and the ideal clock edge, reached 9.2 ps (run7).
-set tolerance 15.0
+# The model must never read more slack than the signed-off block, but it may by its own error. Its clock enters
+# at an ideal edge and a lumped pin, where the block's enters through the port's driver into the tree. On run9
+# the model's clock was up to 6.9 ps late at FF, which reads as more setup slack at the inputs and more hold
+# slack at the outputs, whose tables are pinned to the block's own arrivals. With interpolation and lumped port
+# loads the inputs' error reached 9.2 ps (run7, fill/evict setup at SS), so 10 ps is allowed.
+set tolerance 10.0
 
 proc fail {message} {
   puts "FAIL  views-check $::corner: $message"

@@ -26,8 +26,11 @@ def read_figures(path):
             words = line.split()
             if len(words) != 5:
                 fail(f"{path}: unparsed line {line.rstrip()!r}")
-            port, kind, rf, plain, derated = words
-            figures[port, kind, rf] = (number(plain), number(derated))
+            port, kind, rf, first, second = words
+            if kind.startswith("loaded_"):
+                figures.setdefault((port, kind, rf), []).append((number(first), number(second)))
+            else:
+                figures[port, kind, rf] = (number(first), number(second))
     if not figures:
         fail(f"{path} holds no figures")
     return figures
@@ -38,6 +41,7 @@ class Margins:
         self.figures = figures
         self.checks = {}
         self.clamped = []
+        self.pinned = []
 
     def pair(self, port, kind, rf):
         if (port, kind, rf) not in self.figures:
@@ -75,16 +79,49 @@ class Margins:
             margin = 0.0
         return margin
 
-    # The model's clock-to-output arc is the latest path without derates. The late library scales it to the
-    # latest derated arrival and the early library to the earliest.
-    def output(self, port, edge, rf):
-        plain, _ = self.pair(port, "arrival_max", rf)
-        if not plain:
-            fail(f"{port} has a clock-to-output arc in the model but no arrival in the block")
-        _, derated = self.pair(port, f"arrival_{'max' if edge == 'late' else 'min'}", rf)
-        if derated is None:
-            fail(f"{port} has no {edge} arrival with the derates")
-        return derated / plain
+    def value(self, port, kind, rf, position):
+        figure = self.pair(port, kind, rf)[position]
+        if figure is None:
+            fail(f"{port} has a clock-to-output arc in the model but no {kind} {rf} in the block")
+        return figure
+
+    # The model's clock-to-output tables stand a few ps off the block's own arrival, and their slope across the
+    # load differs from the block's, by more than a factor of two at a pin of large capacitance (evict_addr[6],
+    # 13.0 fF). A shifted table would then be optimistic at other loads, so each table is pinned to the block's
+    # derated arrival at every load the session measured and keeps its own shape only in between. A timer adds
+    # the pin's capacitance to the load, so the block's arrival at a load is set where the table is read for it.
+    def output(self, port, edge, rf, index, values, capacitance):
+        side = "max" if edge == "late" else "min"
+        load = self.value(port, "load", "all", 1)
+        measured = {load: self.value(port, f"arrival_{side}", rf, 1)}
+        for point, arrival in self.pair(port, f"loaded_{side}", rf):
+            if point is None or arrival is None:
+                fail(f"{port} has no {side} {rf} arrival at one of the loads")
+            measured[point] = arrival
+        if set(index) - set(measured):
+            fail(f"{port} has no {side} {rf} arrival at {min(set(index) - set(measured)):.2f} fF")
+        pins = [(interpolate(index, values, point + capacitance), measured[point]) for point in sorted(measured)]
+        if len(pins) < 3 or any(low[0] >= high[0] for low, high in zip(pins, pins[1:])):
+            fail(f"{port} {rf}: the model's table doesn't grow across the {len(pins)} measured loads")
+        written = [warp(value, pins) for value in values]
+
+        # The timer reads between the table's own loads, not the measured ones, so the table is moved until it
+        # is nowhere optimistic at a measured load: no earlier than the block in the late library and no later
+        # in the early one.
+        sign = 1 if edge == "late" else -1
+        gaps = {point: sign * (interpolate(index, written, point + capacitance) - arrival)
+                for point, arrival in measured.items()}
+        move = -sign * min(gaps.values())
+        written = [value + move for value in written]
+
+        near_table = interpolate(index, values, load + capacitance)
+        near = measured[load]
+        optimism = max(sign * (arrival - near - interpolate(index, values, point + capacitance) + near_table)
+                       for point, arrival in measured.items())
+        plain = self.value(port, "arrival_max", rf, 0)
+        self.pinned.append((edge, near_table - plain, near - near_table, gaps[load] - min(gaps.values()),
+                            optimism))
+        return written
 
     def tree(self, clock, side):
         plain, derated = self.pair(clock, f"tree_{side}", "rise")
@@ -93,11 +130,33 @@ class Margins:
         return derated / plain
 
 
+# linear between the indices and beyond the ends, as a timer reads a table
+def interpolate(index, values, load):
+    if len(index) != len(values) or len(index) < 2:
+        fail(f"a table of {len(values)} values on {len(index)} loads")
+    position = 1
+    while position < len(index) - 1 and index[position] < load:
+        position += 1
+    low, high = index[position - 1], index[position]
+    return values[position - 1] + (values[position] - values[position - 1]) * (load - low) / (high - low)
+
+
+# the block's arrival at each measured load, and the table's own shape between them and beyond the ends
+def warp(value, pins):
+    position = 1
+    while position < len(pins) - 1 and pins[position][0] < value:
+        position += 1
+    (table_low, block_low), (table_high, block_high) = pins[position - 1], pins[position]
+    return block_low + (block_high - block_low) * (value - table_low) / (table_high - table_low)
+
+
 def derate(lines, margins, edge, library, note):
     written = []
     pin = None
+    capacitance = None
     timing_type = None
     table = None
+    index = None
     counts = {}
     for line in lines:
         match = re.match(r'\s*library\s*\((\S+)\)\s*\{', line)
@@ -108,6 +167,10 @@ def derate(lines, margins, edge, library, note):
         match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
         if match:
             pin = match.group(1)
+            capacitance = None
+        match = re.match(r'\s*capacitance\s*:\s*([-+.\dEe]+)\s*;', line)
+        if match:
+            capacitance = float(match.group(1))
         if re.match(r'\s*timing\(\)\s*\{', line):
             timing_type = None
         match = re.match(r'\s*timing_type\s*:\s*(\w+)\s*;', line)
@@ -117,6 +180,10 @@ def derate(lines, margins, edge, library, note):
         match = re.match(r'\s*(\w+)\(\w+\)\s*\{', line)
         if match:
             table = match.group(1)
+            index = None
+        match = re.match(r'\s*index_1\("([^"]*)"\);', line)
+        if match:
+            index = [float(value) for value in match.group(1).split(",")]
         match = re.match(r'(\s*values\(")([^"]*)("\);.*)', line, re.S)
         if match and timing_type is not None:
             values = [float(value) for value in match.group(2).split(",")]
@@ -126,8 +193,9 @@ def derate(lines, margins, edge, library, note):
                 margin = margins.check(pin, kind, rf)
                 values = [value + margin for value in values]
             elif timing_type == "rising_edge" and table in ("cell_rise", "cell_fall"):
-                factor = margins.output(pin, edge, rf)
-                values = [value * factor for value in values]
+                if index is None or capacitance is None:
+                    fail(f"{pin}: a clock-to-output table without its load index or the pin's capacitance")
+                values = margins.output(pin, edge, rf, index, values, capacitance)
             elif timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
                 factor = margins.tree(pin, timing_type[:3])
                 values = [value * factor for value in values]
@@ -163,12 +231,25 @@ def main():
         written, counts = derate(lines, margins, edge, library, note)
         libraries.append((path, [f"/* {note} */\n"] + written, counts))
 
+    summary = []
+    for edge in ("late", "early"):
+        pinned = [figures for figures in margins.pinned if figures[0] == edge]
+        if not pinned:
+            fail("the model holds no clock-to-output tables")
+        offsets, shifts, margins_at_load, optimism = (sorted(column) for column in list(zip(*pinned))[1:])
+        summary.append(f"derate_model: {edge} clock-to-output tables, {len(pinned)}: the model {offsets[0]:+.2f} "
+                       f"to {offsets[-1]:+.2f} ps off the block's latest arrival without derates, moved "
+                       f"{shifts[0]:+.2f} to {shifts[-1]:+.2f} ps at the port's load and read there "
+                       f"{margins_at_load[0]:.2f} to {margins_at_load[-1]:.2f} ps on the safe side of the block; "
+                       f"a plain shift would have been up to {optimism[-1]:.2f} ps optimistic at another load")
+
     for path, written, counts in libraries:
         with open(path, "w") as handle:
             handle.writelines(written)
         print(f"derate_model: {path}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())))
     for port, kind, rf, margin in margins.clamped:
         print(f"derate_model: {kind} margin of {port} {rf} was {margin:+.2f} ps, written as 0")
+    print("\n".join(summary))
 
 
 if __name__ == "__main__":

@@ -3,7 +3,8 @@
 # ROP_VIEW names the view:
 #   abstract  the LEF abstract and the scan-inserted netlist
 #   liberty   the timing model of the func mode at ROP_CORNER (SS or FF) without derates, and the port
-#             figures with and without them that scripts/derate_model.py derates it by
+#             figures with and without them that scripts/derate_model.py derates it by, with each output's
+#             derated arrivals at the loads of the model's tables
 #   sdc       the constraints of ROP_MODE (func or shift) at ROP_CORNER, resolved
 # ROP_ODB names the final database, ROP_SPEF its parasitics, and ROP_LIBRARIES the file in which the flow
 # listed its Liberty files (make print-SLOW_LIB_FILES print-FAST_LIB_FILES).
@@ -127,12 +128,60 @@ if {$view eq "liberty"} {
     return $found
   }
 
+  # Each output's clock-to-output tables are pinned to the block's own derated arrivals at the port's load and
+  # at every load of the tables' index. The parasitics are read again after each change of load, because the
+  # delay calculation sees a load set after them only in part (1.0 ps short at 4 fF on run9, and no change at
+  # all below the load they were read with).
+  set handle [open $::env(ROP_CHECK_DIR)/rop_slice_${corner}_underated.lib]
+  set model [read $handle]
+  close $handle
+  if {![regexp {lu_table_template\(\w+\)\s*\{\s*variable_1\s*:\s*total_output_net_capacitance;\s*index_1\("([^"]+)"\)} $model -> index]} {
+    error "rop_slice_${corner}_underated.lib: no load index for the clock-to-output tables"
+  }
+  set index [split [string map {" " ""} $index] ,]
+
   set derated [port_figures]
+  set loads {}
+  foreach port [all_outputs] {
+    if {[sta::port_ext_wire_cap $port max] != 0} {
+      error "[get_full_name $port] has a wire load in the constraints, which would be lost here"
+    }
+    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+    dict set loads $port $load
+    dict set derated "[get_full_name $port] load all" [format %.4f $load]
+  }
+  foreach load $index {
+    set_load $load [all_outputs]
+    read_spef $::env(ROP_SPEF)
+    report_worst_slack -max
+    report_worst_slack -min
+    foreach port [all_outputs] {
+      set pin [sta::get_port_pin $port]
+      foreach rf {rise fall} {
+        foreach side {max min} {
+          dict lappend derated "[get_full_name $port] loaded_$side $rf" $load [arrival $pin $rf $side]
+        }
+      }
+    }
+  }
+  dict for {port load} $loads {
+    set_load $load $port
+  }
+  read_spef $::env(ROP_SPEF)
+
   unset_timing_derate
   set plain [port_figures]
   set handle [open $::env(ROP_CHECK_DIR)/derates_$corner.txt w]
-  dict for {key value} $plain {
-    puts $handle "$key $value [dict get $derated $key]"
+  dict for {key value} $derated {
+    if {[string match "* loaded_*" $key]} {
+      foreach {load arrival} $value {
+        puts $handle "$key $load $arrival"
+      }
+    } elseif {[string match "* load all" $key]} {
+      puts $handle "$key $value $value"
+    } else {
+      puts $handle "$key [dict get $plain $key] $value"
+    }
   }
   close $handle
   exit 0
