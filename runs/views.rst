@@ -160,8 +160,9 @@ One table can't be late for a top's setup and early for its hold, so the clock-t
 the two files. The setup and hold arcs are the same in both. A check arc grows by the slack that its port loses
 to the derates, less the change of the port's own arrival, because that change is the reference register's
 derate and belongs to the top's side of the budget. A margin below zero would be written as zero, and none was.
-Each clock-to-output table is scaled by the ratio of the derated arrival to the model's own value, which is the
-latest path without derates. The clock-tree arcs are scaled alike. On run9 the margins were:
+In commit 1b1dd22 each clock-to-output table was scaled by the ratio of the derated arrival to the model's own
+value, which is the latest path without derates. Commit 08b45d2 pins the tables instead (see below). The
+clock-tree arcs are scaled by that ratio. On run9 the margins were:
 
 ================================  ==================  ==================
 arc                               SS                  FF
@@ -185,9 +186,10 @@ output group, by up to 78.7 ps at SS and 47.2 ps at FF (axi and quad outputs).
 the slice left out of them, and compares it with the block as signed off, derates included. The budgets move
 by the reference register's derated arrival, late in setup and early in hold. Each group's inputs and outputs
 are compared apart, because only the outputs' hold reads the early file. A group fails when the model reads
-more slack than the block by over 15 ps. Less slack is allowed and printed.
+more slack than the block by over the tolerance, which was 15 ps in commit 1b1dd22 and is 10 ps from commit
+08b45d2 on. Less slack is allowed and printed.
 
-The tolerance covers the model's own error. The clock-to-output tables of ``write_timing_model`` stand up to
+The 15 ps tolerance covered the model's own error. The clock-to-output tables of ``write_timing_model`` stand up to
 14 ps above the block's own arrival at the 4 fF port load (about 483 against 470.9 ps at ``evict_valid``, SS),
 so the outputs read up to 14.5 ps less setup slack and up to 12.8 ps more hold slack than the block. The inputs' error reached 9.2 ps on
 run7, from interpolation, lumped port loads and the ideal clock edge. A copy of the check without derates on
@@ -195,7 +197,7 @@ either side, run once with the model that ``write_timing_model`` wrote, gave out
 to -13.8 ps at SS, so this error comes with that model and not with the derates.
 
 ``make views`` ran on the run9 build (its ``build/flow`` linked into an empty ``build`` folder) with the views
-code described here in 6.4 minutes and passed. A liberty session took 2.4 minutes and 1.5 GB. The block sessions of
+code of commit 17efb12 in 6.4 minutes and passed. A liberty session took 2.4 minutes and 1.5 GB. The block sessions of
 the check gave sign-off's own figures, setup +19.80 ps at SS and hold +1.64 ps at FF. Slacks in ps with the
 derates, the model read as a top must read it, before (``write_timing_model`` alone) and after; the difference
 is the model's less the block's:
@@ -248,3 +250,111 @@ Not checked: a top reading the pair, in OpenSTA or another timer (the check's wr
 port drivers only), and a top that leaves its derates on the slice. Whether another timer honours a separate
 ``-min`` library the way OpenSTA does was not looked at. The views were built on run9 alone, so the spread of
 the model's own error over layouts rests on run6 and run7, which were measured without derates.
+
+Pinned clock-to-output tables
+-----------------------------
+
+Scaled, the clock-to-output tables kept the offset that ``write_timing_model`` gives them. Read at the 4 fF of
+the constraints, they stand 7.7 to 12.4 ps (SS) and 4.1 to 5.6 ps (FF) above the block's own latest arrival
+without derates. At ``evict_valid`` (SS, rising) the early library read 435.8 ps where the block's earliest
+derated arrival is 425.1 ps, and the late one 506.9 against 494.4 ps, so the outputs were optimistic in hold by
+up to 12.8 ps.
+
+Commit 08b45d2 pins the tables to the block. The liberty session records each output's load from the
+constraints and, with the derates, its latest and earliest arrival at that load and at each of the seven loads
+of the model's index (1.44 to 92.16 fF), in ``check/derates_SS.txt`` (``_FF`` alike). The parasitics are read
+again after each change of load, because OpenSTA sees a load set after them only in part (1.0 ps short at
+4 fF, and no change at all below the load they were read with). ``scripts/derate_model.py`` then sets each
+``cell_rise`` and ``cell_fall`` table of an output to these arrivals, the latest in the late library and the
+earliest in the early one, and keeps the table's own shape between them. A timer adds the model's pin
+capacitance (0.28 fF at ``evict_valid``, 24.0 fF at ``evict_addr[15]``) to the load on the port, so the block's
+arrival at a load is placed where the table is read for that load. The timer interpolates between the table's
+own loads, which are not the measured ones, so each table is finally moved as a whole until it is nowhere
+optimistic at a measured load: no earlier than the block in the late library and no later in the early one.
+The transition tables are left as written.
+
+A shift of each table by its difference at the port's load was not taken, because it keeps the model's slope
+across the load, and that slope is not the block's. The derates scale the load-dependent delay of the port's
+driver, which a shift leaves out, and at a pin of large capacitance the model's slope is less than half the
+block's (``evict_addr[6]`` at FF, 13.0 fF). Shifted, the early library would have been later than the block at
+other loads, which is optimistic in hold, and the late library earlier (the last two rows below). The script
+prints its figures for each library::
+
+   derate_model: late clock-to-output tables, 412: the model +7.74 to +12.42 ps off the block's latest arrival without derates, moved +7.29 to +17.90 ps at the port's load and read there 0.00 to 0.68 ps on the safe side of the block; a plain shift would have been up to 95.90 ps optimistic at another load
+   derate_model: early clock-to-output tables, 412: the model +7.74 to +12.42 ps off the block's latest arrival without derates, moved -64.80 to -45.40 ps at the port's load and read there 0.00 to 0.80 ps on the safe side of the block; a plain shift would have been up to 7.69 ps optimistic at another load
+
+===========================================  ===================  ===================
+clock-to-output tables (412 a library)       SS                   FF
+===========================================  ===================  ===================
+late library, moved at the port's load       +7.29 to +17.90 ps   +5.73 to +11.42 ps
+early library, moved at the port's load      -64.80 to -45.40 ps  -33.49 to -24.83 ps
+late library, later than the block there     0.00 to 0.68 ps      0.00 to 0.34 ps
+early library, earlier than the block there  0.00 to 0.80 ps      0.00 to 0.46 ps
+shifted late table, optimistic at most       95.90 ps             133.04 ps
+shifted early table, optimistic at most      7.69 ps              3.27 ps
+===========================================  ===================  ===================
+
+``make views`` ran on the run9 build with commit 08b45d2 in 10.5 minutes and passed. A liberty session took
+about 7.5 minutes, against 2.4 before, most of it in the eight extra reads of the parasitics (about 45 seconds
+each). The figures at the port's own load are those of the earlier run to the last digit, at both corners.
+Slacks in ps with the derates, read as a top must, for the model of commit 17efb12 (scaled tables) and that of
+commit 08b45d2 (pinned tables), against the block:
+
+==============  ======  ========  =================  =================  =======  ================  ================
+group           corner  setup     setup scaled       setup pinned       hold     hold scaled       hold pinned
+                        block                                           block
+==============  ======  ========  =================  =================  =======  ================  ================
+quad in         SS      +25.08    +25.99 (+0.91)     +25.99 (+0.91)     +31.70   +31.53 (-0.17)    +31.53 (-0.17)
+quad out        SS      +359.09   +346.03 (-13.06)   +358.33 (-0.76)    +130.12  +142.96 (+12.84)  +133.70 (+3.58)
+fill/evict in   SS      +112.30   +119.14 (+6.84)    +119.14 (+6.84)    +28.80   +29.56 (+0.76)    +29.56 (+0.76)
+fill/evict out  SS      +400.88   +389.35 (-11.53)   +400.11 (-0.77)    +88.69   +101.12 (+12.43)  +92.28 (+3.59)
+axi in          SS      +508.30   +510.12 (+1.81)    +510.12 (+1.81)    +21.83   +21.58 (-0.25)    +21.58 (-0.25)
+axi out         SS      +992.70   +978.22 (-14.48)   +990.66 (-2.04)    +95.45   +106.94 (+11.48)  +98.18 (+2.73)
+scan/test in    SS      +273.81   +274.77 (+0.96)    +274.77 (+0.96)    +6.10    +6.57 (+0.47)     +6.57 (+0.47)
+scan/test out   SS      +248.43   +235.81 (-12.62)   +246.35 (-2.08)    +116.87  +128.73 (+11.86)  +121.57 (+4.70)
+resets in       SS      +1066.28  +1053.14 (-13.15)  +1053.14 (-13.15)  none     none              none
+quad in         FF      +208.20   +214.23 (+6.03)    +214.23 (+6.03)    +9.37    +3.46 (-5.91)     +3.46 (-5.91)
+quad out        FF      +441.33   +428.89 (-12.44)   +434.47 (-6.86)    +64.52   +76.40 (+11.87)   +71.42 (+6.90)
+fill/evict in   FF      +312.59   +317.08 (+4.49)    +317.08 (+4.49)    +10.46   +4.65 (-5.81)     +4.65 (-5.81)
+fill/evict out  FF      +513.55   +500.87 (-12.67)   +506.68 (-6.87)    +41.96   +53.52 (+11.56)   +48.88 (+6.92)
+axi in          FF      +783.27   +784.62 (+1.34)    +784.62 (+1.34)    +5.18    +5.06 (-0.11)     +5.06 (-0.11)
+axi out         FF      +1092.87  +1086.03 (-6.84)   +1091.51 (-1.36)   +46.88   +53.19 (+6.31)    +48.32 (+1.44)
+scan/test in    FF      +375.21   +381.31 (+6.11)    +381.31 (+6.11)    +5.56    -0.28 (-5.84)     -0.28 (-5.84)
+scan/test out   FF      +373.91   +362.74 (-11.17)   +367.02 (-6.89)    +59.87   +70.54 (+10.68)   +66.74 (+6.87)
+resets in       FF      +1088.68  +1082.94 (-5.75)   +1082.94 (-5.75)   none     none              none
+==============  ======  ========  =================  =================  =======  ================  ================
+
+The inputs and the resets are unchanged, as the pinning touches only the clock-to-output tables. What remains
+at the outputs comes from the clock's entry, which the model takes at an ideal edge into a lumped pin, where
+the block takes it through the port's driver into its tree. At ``evict_valid`` (FF, hold) the wrapper's clock
+driver sees 26.54 fF against 21.59 fF in the block and takes 34.56 against 31.50 ps. The model's pin
+capacitance of ``core_clk`` (22.54 fF) is the block's whole clock net at the port, the 4 fF of the constraints
+included, and the wrapper's constraints put those 4 fF on again. The pinned table then reads 251.26 ps, the
+block's arrival from an ideal edge, where the block needs 247.41 ps after its driver. The port is reached at
+285.82 against 278.91 ps, 6.9 ps late, which is more hold slack at the outputs and, through the same clock,
+more setup slack at the inputs (up to 6.11 ps at FF).
+
+The tolerance is 10 ps. With the outputs pinned, the model read at most 6.9 ps more slack than the block on
+run9 (fill/evict outputs, hold at FF). The inputs' error reached 9.2 ps on run7 (fill/evict setup at SS,
+without derates), and 10 ps covers both.
+
+The scaled pair of commit 17efb12, kept from the earlier run, failed at both corners with the 10 ps tolerance
+(``make views-timing-SS views-timing-FF VIEW_LATE=... VIEW_EARLY=...`` naming its two files)::
+
+   FAIL  SS quad out       setup +359.09 block, +346.03 model, difference -13.06; hold +130.12 block, +142.96 model, difference +12.84 (tolerance 10 ps)
+   FAIL  SS axi out        setup +992.70 block, +978.22 model, difference -14.48; hold +95.45 block, +106.94 model, difference +11.48 (tolerance 10 ps)
+   views-check SS: FAIL, 4 of 9 groups optimistic beyond 10 ps; the model reads at most 12.84 ps more slack than the block (quad out hold)
+   PASS  FF axi out        setup +1092.87 block, +1086.03 model, difference -6.84; hold +46.88 block, +53.19 model, difference +6.31 (tolerance 10 ps)
+   FAIL  FF scan/test out  setup +373.91 block, +362.74 model, difference -11.17; hold +59.87 block, +70.54 model, difference +10.68 (tolerance 10 ps)
+   views-check FF: FAIL, 3 of 9 groups optimistic beyond 10 ps; the model reads at most 11.87 ps more slack than the block (quad out hold)
+
+``scripts/derate_model.py`` stopped with exit 1 and wrote neither library when one measured arrival was left
+out of the figures (``derate_model: evict_valid has no min fall arrival at 46.08 fF``), when one was ``none``,
+when a figure did not parse and when a line had four words.
+
+Not checked: the tables between the measured loads. A separate session that timed the block at the same
+loads, with two of them (11.52 and 46.08 fF) then left out of the pinning, found the tables up to 2.3 ps
+optimistic at those two (early library, ``axi_rresp[1]`` falling, at 46.08 fF). Between loads twice as close
+the error should be smaller, but it was not measured. Above 92.16 fF the timer extrapolates from the table's
+last two loads, which was not checked either. The clock port's load counted twice in the check's wrapper was
+left as it is, and a top that puts its own load on ``core_clk`` will count it twice as well.

@@ -86,10 +86,11 @@ class Margins:
         return figure
 
     # The model's clock-to-output tables stand a few ps off the block's own arrival, and their slope across the
-    # load differs from the block's, by more than a factor of two at a pin of large capacitance (evict_addr[6],
-    # 13.0 fF). A shifted table would then be optimistic at other loads, so each table is pinned to the block's
-    # derated arrival at every load the session measured and keeps its own shape only in between. A timer adds
-    # the pin's capacitance to the load, so the block's arrival at a load is set where the table is read for it.
+    # load differs from the block's, by more than a factor of two at a pin of large capacitance (evict_addr[6]
+    # at FF, 13.0 fF). A shifted table would then be optimistic at other loads, so each table is pinned to the
+    # block's derated arrival at every load the session measured and keeps its own shape only in between. A
+    # timer adds the pin's capacitance to the load, so the block's arrival at a load is set where the table is
+    # read for it.
     def output(self, port, edge, rf, index, values, capacitance):
         side = "max" if edge == "late" else "min"
         load = self.value(port, "load", "all", 1)
