@@ -2,18 +2,18 @@ name,figure,value
 rop_slice,bench_cycles,18262
 rop_slice,bench_lanes,3
 rop_slice,bench_pixels_per_kcycle,375
-rop_slice,cell_area_um2,12084.2
-rop_slice,core_area_um2,32306.7
-rop_slice,die_area_um2,33088.7
-rop_slice,die_aspect_ratio,1.09441
+rop_slice,cell_area_um2,12117.1
+rop_slice,core_area_um2,31370.2
+rop_slice,die_area_um2,32140.3
+rop_slice,die_aspect_ratio,1.06304
 rop_slice,excepted_endpoints,1836
 rop_slice,exceptions,8
-rop_slice,hold_slack_ns,0.001639
+rop_slice,hold_slack_ns,0.005046
 rop_slice,max_delays_ns,11.111
 rop_slice,period_ns,1.111
-rop_slice,power_mw,66.395
-rop_slice,setup_slack_ns,0.0198
+rop_slice,power_mw,66.7635
+rop_slice,setup_slack_ns,0.017725
 rop_slice,synth_cells,87604
 rop_slice,throughput_of_peak,1
 rop_slice,timed_endpoints,52100
-rop_slice,wire_length_um,580544
+rop_slice,wire_length_um,572503
