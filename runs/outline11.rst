@@ -55,7 +55,11 @@ Slacks are those of ideal clocks after placement repair, read on the legalized p
 global route of that placement. The release 1.0 global route used the router's default layer settings and the
 release 1.1 one those of ``flow/global_route.tcl``, so the two global-route figures are not compared. With the
 flow's settings no layer overflowed, M2 was 47.2% in use and M3 42.6%, and the router's wire length was
-699,130 um. The floorplan check passed all nine items on the trial, utilization at 47.96% within the 0.5 points.
+699,130 um. The floorplan check passed all nine items on the trial, utilization at 47.96% within the 0.5 points. With the
+same tolerance it fails the release 1.0 placement (``3_5_place_dp.odb`` of run9)::
+
+   FAIL  utilization: 46.21% of 25055 um2 free (target 48% within 0.5 points)
+   8 passed, 1 failed
 
 The estimated congestion of the global placement (``congestion11.png``, ``scripts/picture.tcl`` with
 ``ROP_VIEW=congestion``) has its hotspot where the LANES 3 map had it, in the middle band west of the east bank

@@ -12,7 +12,9 @@ detailed routing (80 in run9), whose seven iterations went from 23,968 violation
    SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The lock check ran and passed against the limits that bound the die at 32,250 um2, and the goals check read
-32,140 um2.
+32,140 um2. The whole command ran for 160 minutes and ended with ``9 passed, 0 failed``: the sign-off run, the
+scan shift simulation, the four-state simulation, the layout, clock (SS and FF), floorplan and connection
+checks, and the views with their check.
 
 Hold at the SRAM inputs
 -----------------------
@@ -96,7 +98,8 @@ Views
 -----
 
 The views step of the command built the views with the code of commit 88524fc, whose timing model carries no
-derates, and its check passed. The derated models came later (``views.rst``) and were built on the same
+derates, and its check passed. That model read up to 65.56 ps more slack than the signed-off block at SS and
+39.79 ps at FF (the axi setup at both corners). The derated models came later (``views.rst``) and were built on the same
 database with the code of commit e625c48, whose check passed at both corners with the model at most 2.80 ps
 (SS) and 5.66 ps (FF) more optimistic than the block in any port group.
 

@@ -58,7 +58,9 @@ segmentation fault after open connections on repaired nets::
    [INFO FLW-0501] 101 nets lost their wires to the repair
    Error: checkConnectivity break, net scan_out[0]
 
-The cause of the open nets was not found. A sign-off run of the base variant then missed setup by 0.17 ps at
+The cause of the open nets was not found. That rerouting ECO was kept outside the flow as
+``flow/eco_reroute.tcl`` from commit ab1af0f and removed for release 1.1, and this record is what remains of it.
+A sign-off run of the base variant then missed setup by 0.17 ps at
 one endpoint (``quad_valid`` to ``intake/port_quad_color[280]``), with hold met, and failed on slew.
 
 The ECO in the chain is therefore a threshold-voltage swap (``flow/eco.tcl`` and ``flow/eco_apply.tcl``).

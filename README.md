@@ -11,102 +11,105 @@ SS, and the GPU carries 32 of them.
 The specification, the interface, the integration notes for the GPU top and the design review table are in
 `doc/`. The run records are in `runs/`, with their table in `runs/index.rst`.
 
+## Release 1.1
+
+Release 1.1 is commit RELEASE_COMMIT (`runs/release11.rst`). It keeps the RTL of release 1.0 and sizes the
+outline again from the placed area of that netlist at 48% of the free area: 184.842 x 173.88 um, 32,140 um2,
+where release 1.0 had 190.296 x 173.88 um and 33,089 um2 (`runs/outline11.rst`, and the specification's
+Outline section). The width came out of the east strip, and the banks kept their places. The release also
+repairs the SRAM inputs to 20 ps more hold than the constraints ask, and delivers timing models that carry the
+block's derates.
+
+Its layout is run10's, built by `make signoff` in a clean clone of commit 88524fc with an empty build folder
+(`runs/run10.rst`). That command gave `SIGNOFF PASS rop_slice: 28 passed` and `9 passed, 0 failed` for the whole
+command. The commits after 88524fc change no file that the flow reads, only the views, the documents and the
+records. On run10's database, `make views` at the release commit wrote the derated models and passed its check,
+and `signoff run signoff/rop_slice.toml --release` gave RELEASE_VERDICT.
+
+The figures below are those of run10, and the release run read the same.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +17.73 ps (+4.32 ns in `shift`) | sign-off slack |
+| hold at FF | slack at least 0 | +5.05 ps (`scan_in[6]` to a scan input) | sign-off slack |
+| hold at the SRAM inputs, FF | slack at least 0 | +26.04 ps (estimate, typical-only SRAM view) | `runs/run10.rst` |
+| cells | at most 104,000 | 87,604 synthesized, 80,674 logic | sign-off size |
+| throughput | at least 0.99 of peak | 1.00 (375 pixels a kilocycle at 3 lanes) | sign-off bench, goals |
+| die area | at most 32,250 um2 | 32,140 um2 | sign-off goals |
+| die aspect | at most 1.2 | 1.063 (184.842 x 173.88 um) | sign-off goals |
+| utilization of the free area | 48% | 47.96% (placed) | `scripts/check_floorplan.tcl` |
+| RTL against netlist | proved | 38,885 of 38,899 compare points proved, 14 of `issue.entry_late` over 20,000 random cycles; final netlist equal to the synthesized one | sign-off rtl, equiv |
+| gate-level simulation | pass | pass, synthesized and final netlist | sign-off gatesim |
+| IR drop | at most 3% | 1.65% VDD, 2.06% VSS (estimate, SRAM power from its typical view) | sign-off ir |
+| power at TT, workload | reported | 66.76 mW (estimate, as above) | sign-off power |
+| slew | at most 0.32 ns | met, worst 0.2692 ns at SS and 0.2765 ns at FF | sign-off electrical |
+| clock slew | at most 60 ps | met | sign-off clocks |
+| layout rules | clean | no violation of a judged rule in the 69 of 342 windows that the deck drew | sign-off drc |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 47.5 ps SS, 38.8 ps FF | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 399.3 ps SS, 235.5 ps FF | `scripts/check_clock.tcl` |
+| hold buffers | as few as the margin allows | 3,347, of which 882 end on SRAM inputs (412 in run8) | `runs/run10.rst` |
+| timing models | no port group more optimistic than the block | within 2.80 ps at SS and 5.66 ps at FF (tolerance 10 ps) | `make views-check` |
+| own checks | pass | 9 passed, 0 failed | `make signoff` |
+| dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
+
+Every hold figure at an SRAM pin rests on the SRAM's typical-only Liberty view and is an estimate. The flow
+holds those pins 20 ps above the constraints (`flow/sram_hold_margin.tcl`, derived in the specification's
+section on the hold margin at the SRAM inputs), which cost 470 hold buffers and 34.3 um2 against run9.
+
 ## Release 1.0
 
-Release 1.0 is commit c7f6778 (`runs/release.rst`). Its layout is run8's, built by `make signoff` in a clean
-clone of commit fc3b1a7 with an empty build folder. That command gave `SIGNOFF FAIL` on one item, the pending
-row of run7's slew misses with no miss left under it, and all 8 own checks of the layout passed. The row was
-removed and the clone fast-forwarded to c7f6778, which changes no file that the flow reads, and
-`signoff run signoff/rop_slice.toml --release` gave `SIGNOFF PASS rop_slice: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults`. The target table below is that of run8, and the release run read
-the same figures.
-
-The views (GDS, LEF abstract, SS and FF timing models, scan-inserted netlist, SPEF, resolved `func` and `shift`
-constraints, and the reference model's sources) are written by `make signoff` into `build/views` and checked
-there by `make views-check`. They are not committed: `make signoff` rebuilds them from an empty build folder,
-and `make views` from a finished flow. A whole `make signoff` from a clean clone of commit a1f6a22, which has
-the row removed from the start, then gave `SIGNOFF PASS rop_slice: 28 passed` and `9 passed, 0 failed` for the
-whole command, with the same figures as run8 (run9, `runs/run9.rst`). The open items are listed at the end of
-the status below.
+Release 1.0 is commit c7f6778 (`runs/release.rst`), on the layout of run8 (commit fc3b1a7), which run9 repeated
+from commit a1f6a22 with `SIGNOFF PASS rop_slice: 28 passed`. It is rebuilt by `make signoff` in a clean clone
+of commit a1f6a22 or c7f6778 with an empty build folder, and `signoff run signoff/rop_slice.toml --release` in
+that clone. Its outline of 33,089 um2 is over the die limit of release 1.1, and its limits file differs from
+the locked one, so a release run of it now would fail the lock item. That was not run again.
 
 ## Status
 
 `LANES` is 3, the count whose first synthesis came nearest the planned size (91,859 cells, against 92,059 at
-4 and 148,445 at 5, `runs/synthesis.rst`). The RTL and the outline were frozen again at that count (commits
-768a917 and 984decb), on an outline of 190.296 x 173.88 um (`runs/lanes3.rst`).
-
-The layout figures below come from one uninterrupted `make signoff` in a clean clone of commit fc3b1a7
-(`runs/run8.rst`). It gave `SIGNOFF FAIL rop_slice: 26 passed; failed: electrical`, and the one failed item is
-the pending row of the slew misses of run7, which had no miss left under it. The row was removed in commit
-a1f6a22, which changes nothing else, so run8 itself is not signed off. Every own check of the layout passed,
-and the views were built and passed their check. Run8 is the first whole run with the chain re-order fix and
-with the split of nets of more than 64 loads after placement repair (`flow/wide_nets.tcl`), which took the slew
-misses from 40 pins to none. Run9, the same flow in a clean clone of a1f6a22, gave the same layout and
-figures and `SIGNOFF PASS` with every own check passing (`runs/run9.rst`), so the block is signed off at the
-figures below.
-
-| target | specification | measured | source |
-|---|---|---|---|
-| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +19.80 ps (+4.29 ns in `shift`) | sign-off slack |
-| hold at FF | slack at least 0 | +1.64 ps | sign-off slack |
-| cells | at most 104,000 | 87,604 synthesized, 80,674 logic | sign-off size |
-| throughput | at least 0.99 of peak | 1.00 (375 pixels a kilocycle at 3 lanes) | sign-off bench, goals |
-| die area | at most 33,390 um2 | 33,089 um2 | sign-off goals |
-| die aspect | at most 1.2 | 1.094 (190.296 x 173.88 um) | sign-off goals |
-| RTL against netlist | proved | 38,885 of 38,899 compare points proved, 14 of `issue.entry_late` over 20,000 random cycles; final netlist equal to the synthesized one | sign-off rtl, equiv |
-| gate-level simulation | pass | pass, synthesized and final netlist | sign-off gatesim |
-| IR drop | at most 3% | 1.88% VDD, 2.15% VSS (estimate, SRAM power from its typical view) | sign-off ir |
-| power at TT, workload | reported | 66.39 mW (estimate, as above) | sign-off power |
-| slew | at most 0.32 ns | met, worst 0.2766 ns at SS and 0.2743 ns at FF | sign-off electrical |
-| clock slew | at most 60 ps | met | sign-off clocks |
-| layout rules | clean | no violation of a judged rule in the 72 of 360 windows that the deck drew | sign-off drc |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
-| coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
-| `core_clk` skew | 60 ps SS, 40 ps FF | 51.4 ps SS, 37.9 ps FF | `scripts/check_clock.tcl` |
-| `core_clk` insertion | 400 ps SS, 250 ps FF | 396.0 ps SS, 230.3 ps FF | `scripts/check_clock.tcl` |
-| hold buffers | as few as the margin allows | 2,888, against 8,635 in run5 at LANES 4 | `runs/run8.rst` |
-| own checks | pass | 8 passed, 1 failed in run8 (the sign-off run, on the pending row); 9 passed, 0 failed in run9 | `make signoff` |
-| dependent-blend bound | 6 cycles | held in every bench run (RTL assertion) | sign-off bench |
+4 and 148,445 at 5, `runs/synthesis.rst`). The RTL is frozen as of commit 768a917 with the three timing changes
+to `rop_issue` that followed, and the outline of release 1.1 is frozen as of commit 88524fc.
 
 Closed:
 
-- A whole `make signoff` from a clean checkout that passes: run9 from commit a1f6a22 gave `SIGNOFF PASS` and
-  every own check passed (`runs/run9.rst`), repeating run8's layout and figures.
-- Lane count by the sizing rule, with per-unit tables at 3, 4 and 5 lanes, and the planned size corrected in
-  the specification (88,000 cells after the `rop_issue` timing changes).
-- Outline derived again from the LANES 3 placed area, judged at placement and global route with no overflow.
+- Release 1.1 at 32,140 um2, within the limit of 32,250 um2: run10 from a clean clone of commit 88524fc gave
+  `SIGNOFF PASS` and every own check passed (`runs/run10.rst`). The outline was judged at placement (+107.25
+  ps at SS) and global route (no overflow) before the tree (`runs/outline11.rst`).
+- The floorplan check holds utilization within 0.5 points of 48% (the specification's Outline section), and
+  fails the release 1.0 placement at 46.21%.
+- Hold at the SRAM inputs: repaired with a 20 ps margin over the typical-only view, worst +26.04 ps at FF
+  (estimate), where run8 had +1.64 ps.
+- Timing models: a late and an early Liberty file a corner carry the block's derates (`scripts/derate_model.py`,
+  named in each file as its generator). A top reads the late file with `read_liberty -max`, the early one with
+  `-min`, and leaves the slice out of its own derates. `make views-check` fails where a port group of the pair
+  reads more than 10 ps more slack than the signed-off block, and failed on the underated model (`runs/views.rst`).
+- Lane count by the sizing rule, with per-unit tables at 3, 4 and 5 lanes.
 - Clock tree: branch buffers moved to the centroid of their loads and `ICGx2` bank gates with delay stages
-  ahead of them (`runs/clock.rst`). In run7 and run8 every own clock check passed at both corners, with the lockup latch
-  beside the flop that launches into it. A root buffer at the `core_clk` pin was tried and not taken.
-- Slew: nets of more than 64 loads are split by position after placement repair (`flow/wide_nets.tcl`, 55 nets
-  and 94 buffers, at no cost in placement slack). Run8 has no pin over 0.32 ns at any corner, against 40 at FF in
-  run7 (`runs/run8.rst`).
-- Chain re-order fault of run7: fixed in commit 0412467, held by the connection check, and run8 passed equiv,
-  rtl, gatesim, power and IR drop with it.
-- Hold buffers accounted by endpoint class and the two area figures explained (`runs/hold.rst`). Chains are
-  re-ordered down the clock tree before the hold repair, with a margin of 14 ps. run8 has 2,888 hold buffers
-  against 8,635 in run5, and +1.64 ps of hold at sign-off.
+  ahead of them (`runs/clock.rst`), with the lockup latch beside the flop that launches into it.
+- Slew: nets of more than 64 loads are split by position after placement repair (`flow/wide_nets.tcl`).
+- Chain re-order fault of run7: fixed in commit 0412467 and held by the connection check.
+- Hold buffers accounted by endpoint class (`runs/hold.rst`, `runs/run10.rst`).
 - Review cases of the fill wait behind single-pixel quads on one bank pair and of a format write during a fill
   stream, rows R16 and R17, each with a directed phase in the bench.
-- Control mutant 90 (`entry_lane` written outside issue cycles) is caught by the rotation phase of the dependent
-  run, in which dependents take their destinations from the lanes of producers at every channel rotation.
-- Hand-off views: `make views` writes the GDS, a LEF abstract, SS and FF timing models, the scan-inserted
-  netlist, SPEF and resolved constraints, and the model sources, and checks the timing model against the block
-  (`runs/views.rst`). The integration notes are in `doc/integration.rst`, with the figures of run8
-  (`scripts/integration_figures.tcl`, `scripts/signoff_figures.py`).
+- Hand-off views: `make views` writes the GDS, a LEF abstract, the SS and FF timing models, the scan-inserted
+  netlist, SPEF and resolved constraints, and the model sources, and checks the abstract and the models
+  (`runs/views.rst`). The integration notes are in `doc/integration.rst`, with the figures of run10.
 - Specification, interface and review table; protocol models and issue-pipeline models at 3 and 4 lanes;
   reference model with its exact check; RTL at full size (4 and 5 lanes also pass the bench); testbench of
   twelve runs; constraints for `func` and `shift`; CI.
 
 Open:
 
-- Hold at FF is met by 1.64 ps in run8, on a data input of SRAM bank 7, so the margin is thin.
-- The deck of the sign-off command runs on 72 of the 360 windows that it draws.
-- The Liberty model of the block carries no derates, because `write_timing_model` leaves them out: it
-  reads up to 66.7 ps more slack at SS than the signed-off block on run8 (39.3 ps at FF), which a top that times the
-  slice by that model has to add (`runs/views.rst`). The written `shift` constraints count from other registers
-  than sign-off's, 1.4 ps apart, because OpenSTA with the kit's clock-gate model leaves the gated registers
-  unclocked in shift.
+- Hold at FF is met by 5.05 ps on a scan input path (`scan_in[6]`), and every SRAM hold figure is an estimate.
+- The latest `core_clk` sink at SS is 0.7 ps inside its 400 ps target, and the `cfg_clk` tree's middle is 27.1 ps
+  from `core_clk`'s at SS against 30 ps, because its last delay stage overshot.
+- The deck of the sign-off command runs on 69 of the 342 windows that it draws.
+- The timing models were checked against the block, not read by a top. Their `core_clk` pin load is counted
+  twice by the model and the check's wrapper, and the output tables were not checked between the measured
+  loads or above 92.16 fF (`runs/views.rst`). The written `shift` constraints count from other registers than
+  sign-off's, because OpenSTA with the kit's clock-gate model leaves the gated registers unclocked in shift.
 - Bench weaknesses are listed in `tb/pending`: a lane clock gate held open in idle cycles changes nothing a port
   shows (a survivor of an earlier mutant draw), a pixel held too long is seen only where the hold backs up to a
   port, and two RTL assertions can fire before reset from a random start.
@@ -138,7 +141,7 @@ The project needs the `signoff` command, which is its sign-off, and OpenROAD wit
 |---|---|
 | `make ci` | the test command that CI runs: sign-off of the lock, design, bench, coverage and mutants, the model's arithmetic check, the four-state simulation and the Murphi models, beside the flow through placement, the early sign-off run and the floorplan check |
 | `make signoff` | the flow from RTL to GDS, then the whole `signoff run`, the scan shift simulation, the four-state simulation and the own layout, clock, floorplan and connection checks, and `make views` |
-| `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF abstract, netlist, parasitics, and at SS and FF the Liberty model and the resolved `func` and `shift` constraints, with the reference model's sources), then `make views-check`, which holds the abstract to the ports and pin sides and times the Liberty model against the block (`runs/views.rst`) |
+| `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF abstract, netlist, parasitics, and at SS and FF the late and early Liberty models and the resolved `func` and `shift` constraints, with the reference model's sources), then `make views-check`, which holds the abstract to the ports and pin sides and times the Liberty models against the signed-off block with its derates (`runs/views.rst`) |
 | `make model` | the Murphi models |
 | `make units`, `make fma` | the unit benches |
 
