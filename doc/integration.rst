@@ -9,19 +9,22 @@ The ``rop_slice`` block is placed in the GPU top as a hardened macro, 32 times.
 Each copy is one flat ASAP7 layout with eight ``fakeram_256x64`` banks, two clocks (``core_clk`` at 1.111 ns and ``cfg_clk`` at 2.222 ns), two active-low resets, eight scan chains and one VDD and VSS pair on M9.
 Its ports, registers and protocol are specified in the interface document of this block, and its floorplan, clock trees and power grid in the specification.
 
-The figures here are those of run8, one whole ``make signoff`` in a clean clone of commit fc3b1a7 (``runs/run8.rst``).
+The figures here are those of run10, one whole ``make signoff`` in a clean clone of commit 88524fc.
 Every table that holds figures names its run, so that the tables can be brought to a later run one at a time.
-Run8 holds every change made since run6: the lockup latch of chain 7 on the leaf of the flop that launches into it, the twelve-run bench, the timing changes to ``rop_issue``, the fixed chain re-order, and the split of nets of more than 64 loads after placement repair (``flow/wide_nets.tcl``).
+Against run8, whose layout is that of release 1.0, run10 carries the outline of release 1.1 (see Outline), the hold margin at the SRAM inputs, and the pending list without the slew row of run7 (commit a1f6a22).
 
-Run8 did not sign off, and it failed on one item only.
-The pending row of run7's slew misses (``rop_slice:electrical:slew/*``) no longer had a failure under it, and sign-off fails such a row.
-No pin of run8 is over the slew limit of 0.32 ns at any corner (worst 0.2766 ns at SS).
-Every other check passed, among them equivalence, gate-level simulation, power and IR drop, which run7 had failed.
-The row was removed in commit a1f6a22, after run8, and no whole run with it removed has finished yet.
-The project's own checks in the same command all passed: scan shift, four-state simulation, layout, both clock checks, floorplan, connections and views.
+Run10 signed off, and it is the sign-off of release 1.1.
+``signoff run --record`` printed::
+
+   SIGNOFF PASS rop_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup slack is +17.73 ps at SS, from ``quad_valid`` into a quad port register, and the worst hold slack +5.05 ps at FF, from ``scan_in[6]`` into a scan input.
+The whole command ended with ``9 passed, 0 failed``, so the project's own checks passed as well: scan shift, four-state simulation, layout, both clock checks, floorplan, connections and views.
 
 A figure marked as an estimate rests on the SRAM's typical-only view or on a derivation that no top-level layout has tested.
 The ``fakeram_256x64`` has a typical Liberty only, which the constraints derate by 10% each way in place of the slow and fast corners.
+Its hold requirement is a flat 50 ps at every slew and corner, so the flow repairs hold at the SRAM inputs to 20 ps more slack than the constraints ask (``flow/sram_hold_margin.tcl``, a hold uncertainty of 28 ps on the SRAM clock pins that only the flow reads).
+Sign-off reads the constraints without that margin, and every hold slack at an SRAM pin is an estimate.
 
 Outline and pins
 ================
@@ -29,19 +32,23 @@ Outline and pins
 Outline
 -------
 
-The outline was fixed at RTL freeze.
+Release 1.1 derived the outline again from the placed area of the frozen netlist, which fills 48% of the area that the SRAMs and their halos leave free (see Outline in the specification).
+It is 184.842 x 173.88 um (32,140 um2), where release 1.0 had 190.296 x 173.88 um (33,089 um2).
+The width came out of the east strip, which fell from 30 to 24.546 um between the east banks and the core edge, and the banks are where they were.
+The outline is frozen as of commit 88524fc.
+
 The core is inset 1.08 um from the die on every side, and the banks lie in two rows of four, flush with the north and south core edges.
 
-.. list-table:: Outline, run8 (commit fc3b1a7)
+.. list-table:: Outline, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 35 65
 
    * - Item
      - Value
    * - Die
-     - 190.296 x 173.88 um (33,089 um2), origin at the south-west corner
+     - 184.842 x 173.88 um (32,140 um2), origin at the south-west corner
    * - Core
-     - x 1.08 to 189.216 um, y 1.08 to 172.8 um
+     - x 1.08 to 183.762 um, y 1.08 to 172.8 um
    * - Banks 0 to 3, north row
      - y 130.8 to 172.8 um, west edges at x 31.08, 59.8, 113.776 and 142.496 um, orientations MY, R0, MY, R0
    * - Banks 4 to 7, south row
@@ -51,9 +58,9 @@ The core is inset 1.08 um from the die on every side, and the banks lie in two r
    * - Bank to die edge
      - 1.08 um at the north and south edges
    * - Signal metal nearest the north edge
-     - 1.29 um from it (M3)
+     - 1.387 um from it (M3)
    * - 32 copies
-     - 1.059 mm2 of outline
+     - 1.028 mm2 of outline
 
 Pins
 ----
@@ -63,7 +70,7 @@ The pins of the west and east edges are on M4 and those of the south edge on M5.
 Each pin is a rectangle 0.024 um wide and 0.084 um deep from the die edge, centred on a track of its layer (M4 and M5 tracks start 0.012 um from the origin at a pitch of 0.048 um).
 Neighbouring pins are mostly 0.096 um apart, on every second track.
 
-.. list-table:: Signal pins, run8 (commit fc3b1a7)
+.. list-table:: Signal pins, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -81,12 +88,12 @@ Neighbouring pins are mostly 0.096 um apart, on every second track.
      - ``quad_valid``, ``quad_ready``, ``quad_mask``, ``quad_x``, ``quad_y``, ``quad_slot``
      - 17
      - M4
-     - y 81.996 to 91.212 um
+     - y 89.580 to 91.884 um
    * - West
      - ``quad_color[255:0]`` (pixels 0 and 1)
      - 256
      - M4
-     - y 91.980 to 164.748 um
+     - y 91.980 to 168.108 um
    * - East
      - ``fill_*``
      - 140
@@ -96,36 +103,36 @@ Neighbouring pins are mostly 0.096 um apart, on every second track.
      - ``evict_*``
      - 162
      - M4
-     - y 1.548 to 34.092 um
+     - y 1.068 to 35.052 um
    * - South
      - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``
      - 108
      - M5
-     - x 1.068 to 31.020 um
+     - x 1.068 to 28.140 um
    * - South
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 20
      - M5
      - x 76.524 to 113.772 um
 
-.. list-table:: Clock, reset and test pins, run8 (commit fc3b1a7)
+.. list-table:: Clock, reset and test pins, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 40 60
 
    * - Port
      - Centre on the south edge
    * - ``cfg_clk``
-     - x 1.452 um
+     - x 1.260 um
    * - ``cfg_rst_n``
-     - x 20.748 um
+     - x 2.604 um
    * - ``test_mode``
-     - x 76.620 um
+     - x 76.908 um
    * - ``core_rst_n``
-     - x 77.292 um
-   * - ``core_clk``
      - x 77.388 um
-   * - ``scan_en``
+   * - ``core_clk``
      - x 77.484 um
+   * - ``scan_en``
+     - x 77.580 um
 
 Placing the copies
 ==================
@@ -137,7 +144,7 @@ The block routes signals on M2 to M7 and carries its supply grid on M1, M2 and M
 M8 straps cross the whole core and the M9 straps are the supply pins, so every routing layer from M1 to M9 is in use over the block.
 The top must route no signal over a copy, and its supply reaches a copy only on the M9 pins (see Supply).
 
-.. list-table:: Signal wire by layer, run8 (commit fc3b1a7)
+.. list-table:: Signal wire by layer, run10 (commit 88524fc)
    :header-rows: 1
 
    * - Layer
@@ -148,18 +155,18 @@ The top must route no signal over a copy, and its supply reaches a copy only on 
      - M6
      - M7
    * - Wire, um
-     - 115,969
-     - 199,424
-     - 122,944
-     - 82,224
-     - 45,785
-     - 14,198
+     - 115,649
+     - 202,984
+     - 121,872
+     - 81,295
+     - 40,167
+     - 10,537
 
 Halos and spacing
 -----------------
 
 Copies may abut at their north edges, one of the two mirrored about the x axis.
-The north edge has no pin, no wire of the block lies within 1.05 um of it in run8 (the nearest is the supply grid's M5 at 1.057 um), and each bank keeps the 1.08 um halo of its short edge inside its own copy, so the banks of the two copies end up 2.16 um apart.
+The north edge has no pin, no wire of the block lies within 1.05 um of it in run10 (the nearest is the supply grid's M5 at 1.057 um), and each bank keeps the 1.08 um halo of its short edge inside its own copy, so the banks of the two copies end up 2.16 um apart.
 The M9 straps keep their x positions under that mirror, so both copies' VDD and VSS straps line up.
 The die height is not a multiple of the M4 pitch, so the mirrored copy's origin must be chosen to put its west and east pins on the top's M4 tracks.
 The width is not a multiple of the M5 pitch either, which matters in the same way for the south pins of a copy mirrored about y.
@@ -170,7 +177,7 @@ A channel between west and east edges carries its wires on the vertical layers M
 Taking half of those tracks for signals and the rest for the top's supply straps and detours, a channel carries 32.1 wires per um of its width.
 The spacing is then the two halos plus the wires of both faces at that density.
 
-.. list-table:: Spacing between copies, from the run8 pin counts (estimate)
+.. list-table:: Spacing between copies, from the run10 pin counts (estimate)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -212,11 +219,11 @@ Supply
 Supply pins
 -----------
 
-The supply pins are the 35 vertical M9 straps of the grid, 1.6 um wide, running from y 1.071 to 172.809 um.
+The supply pins are the 34 vertical M9 straps of the grid, 1.6 um wide, running from y 1.071 to 172.809 um.
 VDD and VSS alternate every 5.4 um, so each rail has a strap every 10.8 um.
 The block has no other supply pin, and the SRAMs' M4 supply stripes are joined to the grid inside the block by its M5 straps.
 
-.. list-table:: M9 supply pins, run8 (commit fc3b1a7)
+.. list-table:: M9 supply pins, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 15 15 35 35
 
@@ -225,9 +232,9 @@ The block has no other supply pin, and the SRAMs' M4 supply stripes are joined t
      - First strap, x
      - Last strap, x
    * - VSS
-     - 18
+     - 17
      - 2.98 to 4.58 um
-     - 186.58 to 188.18 um
+     - 175.78 to 177.38 um
    * - VDD
      - 17
      - 8.38 to 9.98 um
@@ -237,7 +244,7 @@ The top connects its grid to these straps from above, or with M9 straps of its o
 The block's drop below holds only where the top feeds each rail at least as densely as the analysis did.
 The analysis fed each rail at one point in every 40 um cell of the die, on the strap of that rail nearest the cell centre (``scripts/feed_points.tcl``), and each point is a square of 1.6 um on the strap.
 
-.. list-table:: Feed points of the IR-drop analysis, run8 (commit fc3b1a7)
+.. list-table:: Feed points of the IR-drop analysis, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 15 45 40
 
@@ -254,12 +261,12 @@ The analysis fed each rail at one point in every 40 um cell of the die, on the s
 IR drop and power
 -----------------
 
-The static drop of run8 was computed at TT (0.7 V) on the workload's power, with ideal sources at the feed points.
+The static drop of run10 was computed at TT (0.7 V) on the workload's power, with ideal sources at the feed points.
 Each of the eight SRAMs counts as active, at 3.0 mW on top of the 0.65 mW of its typical Liberty.
 The limit of 3% applies to the whole path from the supply to a cell, so in the hierarchy the top's drop up to the M9 pins and the block's own drop add.
 The top's grid must deliver each copy's current with no more than the share that the block leaves.
 
-.. list-table:: IR drop and power, run8 (commit fc3b1a7, estimate)
+.. list-table:: IR drop and power, run10 (commit 88524fc, estimate)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -267,22 +274,22 @@ The top's grid must deliver each copy's current with no more than the share that
      - VDD
      - VSS
    * - Block's own static drop
-     - 1.88% (13.2 mV)
-     - 2.15% (15.0 mV)
+     - 1.65% (11.5 mV)
+     - 2.06% (14.4 mV)
    * - Worst point
-     - ``clkload444`` (111.051, 132.03)
-     - ``clkbuf_leaf_0_core_clk`` (133.272, 140.4)
+     - ``tile/banks[2].bank/sram/macro`` (122.136, 151.968)
+     - ``clkbuf_6_42__f_core_clk_regs`` (133.272, 8.1)
    * - Share of the 3% limit left to the top
-     - 1.12% (7.8 mV)
-     - 0.85% (6.0 mV)
+     - 1.35% (9.5 mV)
+     - 0.94% (6.6 mV)
    * - Power of one copy at TT on the workload
-     - 66.39 mW (94.8 mA at 0.7 V)
+     - 66.76 mW (95.4 mA at 0.7 V)
      -
    * - of which the eight SRAMs
-     - 29.16 mW
+     - 29.17 mW
      -
    * - 32 copies
-     - 2.12 W (3.04 A)
+     - 2.14 W (3.05 A)
      -
 
 Power and drop rest on the SRAM's typical-only view and on the 3 mW assumed for each active SRAM.
@@ -302,7 +309,7 @@ The divider's own delay must be balanced out in the top's tree.
 How far the two pins may drift apart follows from the slack of the paths between the domains.
 A ``cfg_clk`` edge that arrives late at its pin takes hold slack from the paths from ``core_clk`` to ``cfg_clk``, and one that arrives early takes it from the paths the other way.
 
-.. list-table:: Paths between the clock domains, run8 (commit fc3b1a7)
+.. list-table:: Paths between the clock domains, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -311,18 +318,18 @@ A ``cfg_clk`` edge that arrives late at its pin takes hold slack from the paths 
      - Hold at FF, ps
      - Allowed ``cfg_clk`` offset at the pin
    * - ``core_clk`` to ``cfg_clk``
-     - +296.7
-     - +36.8
-     - at most 36.8 ps late
+     - +339.8
+     - +28.1
+     - at most 28.1 ps late
    * - ``cfg_clk`` to ``core_clk``
-     - +333.0
-     - +29.8
-     - at most 29.8 ps early
+     - +343.1
+     - +42.4
+     - at most 42.4 ps early
 
 These slacks already hold the constraints' uncertainty of 30 ps for setup and 8 ps for hold.
-In run8 the worst setup path from ``core_clk`` to ``cfg_clk`` is the scan link from the lockup latch of chain 7 to ``regs/slot_const[317]``, and the worst one back is the last flop of chain 7 to ``scan_out[7]``, whose budget counts from ``core_clk``.
-Both hold slacks are set by register paths of the command handshake and the tile base (``tile/cmd_ack`` to ``regs/cmd_req``, ``regs/tile_base[20]`` to ``tile/evict_base[20]``).
-The constraints take ``core_clk`` at a 50% duty cycle, and the lockup latch of chain 7 uses its low phase (pulse-width slack +536.3 ps at SS in run8).
+In run10 the worst setup path from ``core_clk`` to ``cfg_clk`` is the scan link from the lockup latch of chain 7 to ``regs/slot_const[267]``, and the worst one back is the last flop of chain 7 (``regs/slot_const[95]``) to ``scan_out[7]``, whose budget counts from ``core_clk``.
+The hold slacks are set by register paths, the command acknowledge into the AXI write response one way (``tile/cmd_ack`` to ``regs/axi_bresp[1]``) and a slot constant into the factor stage the other (``regs/slot_const[459]`` to ``intake/factor/mid_const[75]``).
+The constraints take ``core_clk`` at a 50% duty cycle, and the lockup latch of chain 7 uses its low phase (pulse-width slack +531.4 ps at SS in run10).
 
 Insertion delay
 ---------------
@@ -331,7 +338,7 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 In sign-off the constraints name, at each corner, the register clock pin nearest the mean as the reference of every port delay (``/opt/signoff/sdc.tcl``).
 Arrivals in the table are taken midway between the early and the late arrival, which carry the constraints' 5% derates, and count from the edge at the clock pin of the block.
 
-.. list-table:: Clock arrival, run8 (commit fc3b1a7)
+.. list-table:: Clock arrival, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -339,45 +346,45 @@ Arrivals in the table are taken midway between the early and the late arrival, w
      - SS, ps
      - FF, ps
    * - ``core_clk``, mean over the registers (reference of the budgets)
-     - 336.9
-     - 192.0
+     - 343.7
+     - 196.6
    * - ``core_clk``, registers earliest to latest
-     - 320.6 to 366.1
-     - 179.8 to 214.1
+     - 325.7 to 369.2
+     - 183.9 to 218.8
    * - ``core_clk``, SRAM clock pins (estimate)
-     - 337.4 to 361.5
-     - 183.8 to 199.3
+     - 350.8 to 365.7
+     - 190.1 to 204.8
    * - ``core_clk``, lockup latch of chain 7 (falling edge)
-     - 323.2
-     - 199.6
+     - 324.1
+     - 198.7
    * - ``cfg_clk``, mean over the registers (reference of the budgets)
-     - 355.1
-     - 201.2
+     - 374.3
+     - 211.7
    * - ``cfg_clk``, registers earliest to latest
-     - 351.5 to 359.5
-     - 197.2 to 205.7
+     - 371.6 to 378.2
+     - 209.0 to 215.6
    * - ``cfg_clk`` mean less ``core_clk`` mean
-     - 18.2
-     - 9.1
+     - 30.6
+     - 15.2
    * - Port registers, furthest from the mean, ``core_clk`` and ``cfg_clk``
-     - 20.1 and 4.4
-     - 14.0 and 4.6
+     - 15.2 and 3.4
+     - 11.2 and 3.3
    * - Reference register, ``core_clk``
-     - ``tile/banks[4].bank/addr[5]``
-     - ``intake/buffer_color[3][278]``
+     - ``intake/buffer_color[3][313]``
+     - ``issue/queue_fs[0][98]``
    * - Reference register, ``cfg_clk``
-     - ``regs/slot_const[347]``
-     - ``regs/write_strobe[3]``
+     - ``regs/slot_const[217]``
+     - ``regs/slot_const[34]``
    * - Latest ``core_clk`` sink, late arrival (target 400 and 250 ps)
-     - 396.0 at a register, 363.9 at the latch
-     - 230.3 at a register, 208.0 at the latch
+     - 399.3 at a register, 364.0 at the latch
+     - 235.5 at a register, 206.9 at the latch
 
 The last row is the block's own clock check, which reads late arrivals.
-Run8 meets it at both corners, at SS by 4.0 ps on ``lanes[0].lane/fma/f1_sum[7]``, and the latch on its new leaf is no longer the latest sink.
-The same check read a ``core_clk`` skew of 51.4 ps at SS and 37.9 ps at FF, against 60 and 40 ps.
+Run10 meets it at both corners, at SS by 0.7 ps on ``lanes[0].lane/store[0][15]``, and the latch is not the latest sink.
+The same check read a ``core_clk`` skew of 47.5 ps at SS and 38.8 ps at FF, against 60 and 40 ps.
 
-The top delivers the edge to a copy's ``core_clk`` pin earlier than to its own registers by the mean (336.9 ps at SS and 192.0 ps at FF in run8), and to the ``cfg_clk`` pin by the ``cfg_clk`` mean.
-In run8 the block's tree scales by 1.75 from FF to SS, so a top tree that scales differently can be balanced at one corner only, and the other corner must then be checked with the Liberty views.
+The top delivers the edge to a copy's ``core_clk`` pin earlier than to its own registers by the mean (343.7 ps at SS and 196.6 ps at FF in run10), and to the ``cfg_clk`` pin by the ``cfg_clk`` mean.
+In run10 the block's tree scales by 1.75 from FF to SS, so a top tree that scales differently can be balanced at one corner only, and the other corner must then be checked with the Liberty views.
 Where the Liberty views record the block's tree (``min_clock_tree_path`` and ``max_clock_tree_path``), a tree builder that reads them balances the pins by itself.
 Otherwise the means of the table are given to it as the insertion delay of each pin.
 
@@ -390,7 +397,7 @@ The clock of a domain must run while its reset is asserted, because every flop b
 The top needs no cycle count after a release, since every ready output stays low until the logic behind it has left reset and the first cycle in which it is high accepts a transfer normally.
 
 At power-up the top asserts both resets with both clocks running and releases them in either order.
-The reset pins are timed only up to the synchronizer (``set_max_delay`` of 1.111 ns, no hold check), and the recovery slack at the synchronizer was +1,066.3 ps at SS in run8.
+The reset pins are timed only up to the synchronizer (``set_max_delay`` of 1.111 ns, no hold check), and the recovery slack at the synchronizer was +1,068.0 ps at SS in run10.
 With ``test_mode`` set the inputs bypass the synchronizers and reach the flops directly (see Test protocol).
 
 A reset of one domain alone affects that domain only.
@@ -419,7 +426,7 @@ A minimum delay of 0 lets an input change as the edge reaches the block's mean r
 The hold slack in the table is how far the top may depart from that.
 Every output leaves a flop placed at its pin, and the quad and fill inputs are taken by port registers at their pins.
 
-.. list-table:: Port budgets in func and their slack, run8 (commit fc3b1a7)
+.. list-table:: Port budgets in func and their slack, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 26 8 10 14 14 14 14
 
@@ -435,29 +442,29 @@ Every output leaves a flop placed at its pin, and the quad and fill inputs are t
      - ``core_clk``
      - 0.610, 0
      - 0.555, 0
-     - +25.1, +359.1
-     - +9.4, +64.5
+     - +17.7, +349.4
+     - +12.0, +69.4
    * - ``fill_*`` and ``evict_*``
      - East
      - ``core_clk``
      - 0.445, 0
      - 0.445, 0
-     - +112.3, +400.9
-     - +10.5, +42.0
+     - +96.6, +319.0
+     - +12.6, +46.0
    * - ``axi_*``
      - South
      - ``cfg_clk``
      - 1.000, 0
      - 1.000, 0
-     - +508.3, +992.7
-     - +5.2, +46.9
+     - +539.1, +1,022.7
+     - +9.2, +47.4
    * - ``scan_in`` and ``scan_out``
      - South
      - ``core_clk``
      - 0.555, 0
      - 0.555, 0
-     - +273.8, +248.4
-     - +5.6, +59.9
+     - +295.4, +235.2
+     - +5.0, +76.5
    * - ``scan_en``, ``test_mode``
      - South
      - ``core_clk``
@@ -470,10 +477,10 @@ Every output leaves a flop placed at its pin, and the quad and fill inputs are t
      -
      - ``set_max_delay`` 1.111 to the synchronizer
      -
-     - +1,054.9
+     - +1,055.9
      - not checked
 
-In shift every port has half the 10 ns period, 5.0 ns for the maximum and 0 for the minimum, and the setup slack of the shift mode was +4.29 ns at SS in run8.
+In shift every port has half the 10 ns period, 5.0 ns for the maximum and 0 for the minimum, and the setup slack of the shift mode was +4.32 ns at SS in run10.
 The Liberty views give each port's timing as tables of slew and load, so the top times its paths with them and not against these budgets alone.
 
 Scan
@@ -487,7 +494,7 @@ Each chain runs from ``scan_in[k]`` to ``scan_out[k]`` and ends in a buffer that
 Every scan flop is an ``SDFHx`` cell, which shifts out the complement of what it took in, so a chain of odd length returns the inverse of the bit shifted in and one of even length returns it unchanged.
 The five flops of each reset synchronizer are on no chain.
 
-.. list-table:: Scan chains, run8 (commit fc3b1a7)
+.. list-table:: Scan chains, run10 (commit 88524fc)
    :header-rows: 1
    :widths: 15 15 35 35
 
@@ -508,12 +515,12 @@ The five flops of each reset synchronizer are on no chain.
      - 878 on ``core_clk``, the lockup latch, then 698 on ``cfg_clk``
      - as shifted in
 
-The chains of run8 hold 12,613 flops.
+The chains of run10 hold 12,613 flops.
 Chain 7 is the only one that changes clock.
-Its lockup latch (``scan_lockup_7``, a ``DLLx1_ASAP7_75t_L`` in run8) sits between ``lanes[2].lane/operand_a[29]`` and ``regs/slot_const[317]``.
+Its lockup latch (``scan_lockup_7``, a ``DLLx2_ASAP7_75t_L`` in run10) sits between ``lanes[2].lane/fma/f1_sum[13]`` and ``regs/slot_const[267]``.
 It is clocked by ``core_clk`` and is transparent while the clock is low, so it holds the shifted bit for half a cycle and adds no shift cycle.
-It hangs on the same clock leaf as the flop ahead of it and is placed 0.3 um from it in run8.
-The scan shift simulation of the final netlist passed a pattern through all eight chains in run8 (1,027 bits compared).
+It hangs on the same clock leaf as the flop ahead of it and is placed 0.27 um from it in run10.
+The scan shift simulation of the final netlist passed a pattern through all eight chains in run10 (1,027 bits compared).
 
 Test protocol
 -------------
@@ -567,7 +574,9 @@ Every file of one run comes from the same database, and the target fails on any 
    * - ``rop_slice.lef``
      - Abstract with the outline, the signal pins on their edges and layers, the M9 supply pins, and obstructions over the whole block on M1 to M8
    * - ``rop_slice_SS.lib``, ``rop_slice_FF.lib``
-     - Timing model of the func mode at SS and FF
+     - Late timing model of the func mode at SS and FF, read with ``read_liberty -max``
+   * - ``rop_slice_SS_early.lib``, ``rop_slice_FF_early.lib``
+     - Early timing model of the func mode at SS and FF, read with ``read_liberty -min``
    * - ``rop_slice.v``
      - Scan-inserted final netlist
    * - ``rop_slice_SS.spef``, ``rop_slice_FF.spef``
@@ -577,34 +586,108 @@ Every file of one run comes from the same database, and the target fails on any 
    * - ``model/``
      - The reference model sources and the command that builds and checks them
    * - ``check/``
-     - The wrapper of the timing model and its clock-port constraints at each corner
+     - The wrapper of the timing model and its constraints at each corner, the model as ``write_timing_model`` wrote it (``rop_slice_SS_underated.lib``, ``_FF`` alike) and the port figures that derate it (``derates_SS.txt``, ``_FF`` alike)
 
-Each Liberty file is written in a session with its corner alone, because with several corners loaded the fast view gets the slow clock-to-output.
-The model is written without driving cells on the ports, since the timing model counts a port's driver into its arcs and a clock port's into every arc.
-It carries no derates, because ``write_timing_model`` leaves them out.
-A top that times the slice by the Liberty cell must add the block's derate margin, up to 66.74 ps at SS and 39.32 ps at FF on run8 (the axi setup at both corners).
+Each model is written in a session with its corner alone, because with several corners loaded the fast view gets the slow clock-to-output.
+It is written without driving cells on the ports, since the timing model counts a port's driver into its arcs and a clock port's into every arc.
+``write_timing_model`` leaves the derates out, so ``scripts/derate_model.py`` writes the late and the early file of a corner from its model and the block's own port figures, and names itself in both files as their generator.
+Both files carry the block's on-chip variation.
+A setup or hold arc of an input grows by the slack that the port loses to the derates, less the change in the port's own arrival.
+Each clock-to-output table is pinned to the block's derated arrivals at every load of the model's index (1.44 to 92.16 fF), the latest in the late file and the earliest in the early one, and is then moved to the safe side of the block.
+
+A top reads the pair at each corner, the late file with ``read_liberty -max`` and the early one with ``read_liberty -min``.
+It leaves the slice's instances out of its own derates (``set_timing_derate -early 1.0`` and ``-late 1.0``, with ``-cell_delay`` and ``-cell_check``, on those instances), because the arcs already hold the block's.
+A top that reads the late file alone is optimistic for hold at the outputs.
 The resolved func constraints name internal register pins as budget references and serve only with the netlist.
 For the Liberty cell, the clock-port budgets of ``check/wrapper_func_SS.sdc`` and ``check/wrapper_func_FF.sdc`` apply.
 
-``make views-check`` times the wrapper by the Liberty cell and the block on its own layout, at each corner, and compares the worst setup and hold slack of each port group.
-They must agree within 20 ps, and on run8 they agreed within 13.03 ps (the resets at SS).
-It also holds the abstract's pins to the database's ports and to the pin sides of the specification.
+``make views-check`` reads the pair as a top must, with the derates of the written func constraints on and the slice left out of them.
+At each corner it compares the worst setup and hold slack of each port group, inputs and outputs apart, with the block's signed-off timing, derates included.
+A group fails where the model reads more than 10 ps more slack than the block, and less slack is allowed.
+The tolerance covers the model's own error, which reached 9.2 ps at the inputs on run7 and 6.92 ps at the outputs on run9 after pinning, the latter from the clock's entry at an ideal edge and the ``core_clk`` pin capacitance counted twice.
+The check also holds the abstract's pins to the database's ports and to the pin sides of the specification.
+
+The views of the table below were written from ``6_final.odb`` and ``6_final.spef`` of run10 with the views code of commit e625c48, and checked with its ``make views-check``.
+The views step of run10's own ``make signoff`` ran the code of commit 88524fc, which writes one Liberty file a corner without derates.
+That step passed its own check (20 ps, without derates), and its model read up to 65.56 ps more slack than the signed-off block at SS and 39.79 ps at FF, so a top takes the derated pair.
+
+.. list-table:: Views check, run10 (``6_final.odb`` of run10, views of commit e625c48), slacks in ps, block and model (model less block)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``quad`` in
+     - +17.73, +17.60 (-0.13)
+     - +33.24, +35.10 (+1.85)
+     - +199.01, +203.86 (+4.86)
+     - +11.95, +7.57 (-4.38)
+   * - ``quad`` out
+     - +349.39, +350.40 (+1.00)
+     - +135.23, +137.54 (+2.31)
+     - +434.13, +428.78 (-5.36)
+     - +69.38, +75.04 (+5.66)
+   * - ``fill`` and ``evict`` in
+     - +96.64, +97.56 (+0.92)
+     - +34.21, +36.35 (+2.15)
+     - +330.76, +336.04 (+5.28)
+     - +12.60, +8.11 (-4.49)
+   * - ``fill`` and ``evict`` out
+     - +318.97, +319.97 (+0.99)
+     - +94.05, +96.36 (+2.31)
+     - +483.67, +478.32 (-5.34)
+     - +45.95, +51.61 (+5.65)
+   * - ``axi`` in
+     - +539.08, +539.37 (+0.29)
+     - +31.28, +30.40 (-0.88)
+     - +789.74, +790.96 (+1.23)
+     - +9.15, +8.71 (-0.44)
+   * - ``axi`` out
+     - +1,022.67, +1,020.69 (-1.99)
+     - +96.52, +99.32 (+2.80)
+     - +1,106.69, +1,105.36 (-1.33)
+     - +47.41, +48.93 (+1.52)
+   * - Scan and test in
+     - +295.37, +295.18 (-0.19)
+     - +16.34, +16.28 (-0.06)
+     - +392.43, +397.22 (+4.79)
+     - +5.05, +0.39 (-4.65)
+   * - Scan and test out
+     - +235.17, +233.97 (-1.20)
+     - +152.01, +154.74 (+2.73)
+     - +369.88, +364.32 (-5.56)
+     - +76.54, +78.06 (+1.52)
+   * - Resets in
+     - +1,067.95, +1,053.08 (-14.87)
+     - none
+     - +1,089.67, +1,083.98 (-5.69)
+     - none
+
+Both corners passed, with the model reading at most 2.80 ps more slack than the block at SS (axi outputs, hold) and 5.66 ps at FF (quad outputs, hold).
+Where the model reads less, a top timed from it is pessimistic.
+The largest such case is the resets at SS, 14.87 ps, whose arcs hold the synchronizers' clock latency from an ideal edge.
+Note that at FF the model leaves the scan and test inputs +0.39 ps of hold where the block has +5.05 ps.
 
 Sources and open points
 =======================
 
-The outline, pins, blockages, supply straps, track grids, wire by layer and the distance of the block's wiring from its edges were read from ``6_final.odb`` of run8 with ``scripts/integration_figures.tcl``.
+The outline, pins, blockages, supply straps, track grids, wire by layer and the distance of the block's wiring from its edges were read from ``6_final.odb`` of run10 with ``scripts/integration_figures.tcl``.
 The same script derived the feed points from the M9 straps, and they equal the sources that ``signoff/rop_slice.toml`` gives the analysis.
 It traced the chains through the database from each ``scan_in`` port, and their lengths agree with ``scan_chains.txt``.
 Clock arrivals, the pulse width of the lockup latch and the paths between the domains were read by the same script with OpenSTA on ``6_final.odb`` and ``6_final.spef`` at SS and FF, in one session a corner.
-Its mean arrivals, reference registers and slacks between the domains are the same as sign-off's, and its wire lengths are within 1 um of the router's on every layer.
-Port slacks, the spread of the port registers, the recovery and shift slacks, IR drop and power are sign-off's own, read from ``build/signoff/full`` of run8 (``report.json`` and the timing tables of func at SS and FF) with ``scripts/signoff_figures.py``.
-The late arrivals of the last clock row and the skews below it are those of the block's own clock check in run8, whose late arrivals the script reads alike, and the figures of the Views section are those of run8's ``make views-check``.
+Its mean arrivals, reference registers, slacks between the domains and reset slacks are the same as sign-off's, and its wire lengths are within 1 um of the router's on every layer.
+The latch's pulse width was not compared, because sign-off reports the worst pin only (+500.3 ps at SS, at a flop).
+Port slacks, the spread of the port registers, the recovery and shift slacks, IR drop and power are sign-off's own, read from ``build/signoff/full`` of run10 (``report.json`` and the timing tables of func at SS and FF) with ``scripts/signoff_figures.py``.
+The late arrivals of the last clock row and the skews below it are those of the block's own clock check in run10, whose late arrivals the script reads alike, and the figures of the Views section are those of ``make views-check`` on the views described there.
 
 Not measured:
 
-* Any top reading the views. The views of run8 were built and checked against the block, not against a top.
+* Any top reading the views. The views of run10 were built and checked against the block, not against a top, and no top has read the late and early files as a pair.
+* A top's own load on ``core_clk``. ``write_timing_model`` counts the port's load into the model's pin capacitance and the check's wrapper puts it on again, and a top that puts its own load on ``core_clk`` will count it twice as well.
+* The clock-to-output tables between the measured loads, and above 92.16 fF, where the timer extrapolates.
 * Any top-level layout. The spacing between copies is a derivation, and no DRC has been run across abutted copies or channels.
 * The drop with the top's grid, and current density (sign-off does not judge it).
 * Capture timing, and the paths from ``scan_en`` and ``test_mode``.
-* A sign-off with the slew row removed from ``tb/pending`` (commit a1f6a22), which no whole run has finished yet.
