@@ -37,6 +37,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `run9`_                    clean, one command   +19.8     0          +1.6      0         0    10,819.4    a1f6a22
 `outline11`_               global route         +11.6     0          met       0         n/a  10,819.4    88524fc
 `run10`_                   clean, one command   +17.7     0          +5.0      0         0    10,819.4    88524fc
+`release-1.1`_             release sign-off     +17.7     0          +5.0      0         0    10,819.4    8e33728
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -62,5 +63,6 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _run9: run9.rst
 .. _outline11: outline11.rst
 .. _run10: run10.rst
+.. _release-1.1: release11.rst
 
 The hand-off views of the run6 layout and their check are recorded in ``views.rst``.

@@ -13,7 +13,7 @@ The specification, the interface, the integration notes for the GPU top and the 
 
 ## Release 1.1
 
-Release 1.1 is the commit that `runs/release11.rst` names, the one that the release run below ran on. It keeps
+Release 1.1 is commit 8e33728 (`runs/release11.rst`), the one that the release run below ran on. It keeps
 the RTL of release 1.0 and sizes the outline again from the placed area of that netlist at 48% of the free
 area: 184.842 x 173.88 um, 32,140 um2, where release 1.0 had 190.296 x 173.88 um and 33,089 um2 (`runs/outline11.rst`, and the specification's
 Outline section). The width came out of the east strip, and the banks kept their places. The release also
@@ -24,8 +24,9 @@ Its layout is run10's, built by `make signoff` in a clean clone of commit 88524f
 (`runs/run10.rst`). That command gave `SIGNOFF PASS rop_slice: 28 passed` and `9 passed, 0 failed` for the whole
 command. The commits after 88524fc change no file that the flow reads, only the views, the documents and the
 records. On run10's database, `make views` at the release commit wrote the derated models and passed its check,
-and `signoff run signoff/rop_slice.toml --release` at the release commit gave the verdict that
-`runs/release11.rst` records.
+and `signoff run signoff/rop_slice.toml --release` at the release commit gave `SIGNOFF PASS rop_slice: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the lock and record checks among them. CI
+(`.ci/run`) passed on a fresh clone of the release commit.
 
 The figures below are those of run10, and the release run read the same.
 
