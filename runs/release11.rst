@@ -57,3 +57,27 @@ are not the release's.
 
 ``.ci/run`` passed on a fresh clone of 8e33728 with no ``HOME`` set, in 26.8 minutes beside the release run
 (``ci: all steps passed``).
+
+Layout rules over more draws
+----------------------------
+
+The deck of the sign-off command runs on 69 of the 342 windows of about 10 um that it cuts the die into, and
+``--seed`` draws others. On run10's GDS, in the clone of the release commit, ``signoff run --only drc --seed
+N`` ran for the seeds 2 to 17 and 19 to 21, beside the release run's own draw, each on eight or six threads
+for 6 to 13 minutes. Every draw passed, with no violation of a judged rule. ``scripts/drc_windows.py`` counted
+the distinct windows from the windows' GDS files (it exits non-zero on a folder with no window, as tried):
+
+==============================  =================
+draws                           distinct windows
+==============================  =================
+release run                     69
+release run and seeds 2 to 5    200
+and seeds 6 to 10               252
+and seeds 11 to 14              271
+and seeds 15 to 17, 19 to 21    274
+==============================  =================
+
+The last six draws added three windows, so 274 is close to all that the draws reach. Of the 68 windows never
+drawn, 50 lie more than half over an SRAM and its halo (68% on average, against 12% for the windows drawn),
+where the deck sees only the black box's LEF pins. Those 68 windows were not checked. Seed 18 was stopped before
+it ended.

@@ -15,10 +15,10 @@ The specification, the interface, the integration notes for the GPU top and the 
 
 Release 1.1 is commit 8e33728 (`runs/release11.rst`), the one that the release run below ran on. It keeps
 the RTL of release 1.0 and sizes the outline again from the placed area of that netlist at 48% of the free
-area: 184.842 x 173.88 um, 32,140 um2, where release 1.0 had 190.296 x 173.88 um and 33,089 um2 (`runs/outline11.rst`, and the specification's
-Outline section). The width came out of the east strip, and the banks kept their places. The release also
-repairs the SRAM inputs to 20 ps more hold than the constraints ask, and delivers timing models that carry the
-block's derates.
+area: 184.842 x 173.88 um, 32,140 um2, where release 1.0 had 190.296 x 173.88 um and 33,089 um2
+(`runs/outline11.rst`, and the specification's Outline section). The width came out of the east strip, and the
+banks kept their places. The release also repairs the SRAM inputs to 20 ps more hold than the constraints ask,
+and delivers timing models that carry the block's derates.
 
 Its layout is run10's, built by `make signoff` in a clean clone of commit 88524fc with an empty build folder
 (`runs/run10.rst`). That command gave `SIGNOFF PASS rop_slice: 28 passed` and `9 passed, 0 failed` for the whole
@@ -46,7 +46,7 @@ The figures below are those of run10, and the release run read the same.
 | power at TT, workload | reported | 66.76 mW (estimate, as above) | sign-off power |
 | slew | at most 0.32 ns | met, worst 0.2692 ns at SS and 0.2765 ns at FF | sign-off electrical |
 | clock slew | at most 60 ps | met | sign-off clocks |
-| layout rules | clean | no violation of a judged rule in the 69 of 342 windows that the deck drew | sign-off drc |
+| layout rules | clean | no violation of a judged rule in the 69 of 342 windows of the release run, nor in 274 over 20 draws (`runs/release11.rst`) | sign-off drc |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutants |
 | coverage | 90% lines and branches | 100% lines, 100% branches | sign-off coverage |
 | `core_clk` skew | 60 ps SS, 40 ps FF | 47.5 ps SS, 38.8 ps FF | `scripts/check_clock.tcl` |
@@ -107,7 +107,8 @@ Open:
 - Hold at FF is met by 5.05 ps on a scan input path (`scan_in[6]`), and every SRAM hold figure is an estimate.
 - The latest `core_clk` sink at SS is 0.7 ps inside its 400 ps target, and the `cfg_clk` tree's middle is 27.1 ps
   from `core_clk`'s at SS against 30 ps, because its last delay stage overshot.
-- The deck of the sign-off command runs on 69 of the 342 windows that it draws.
+- The deck of the sign-off command runs on 69 of the 342 windows a draw. Twenty draws on the release layout
+  reached 274 windows, all clean, and the 68 never drawn lie mostly over the SRAMs (`runs/release11.rst`).
 - The timing models were checked against the block, not read by a top. Their `core_clk` pin load is counted
   twice by the model and the check's wrapper, and the output tables were not checked between the measured
   loads or above 92.16 fF (`runs/views.rst`). The written `shift` constraints count from other registers than
