@@ -19,7 +19,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: all ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
+.PHONY: all minmax-source minmax-synth ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
 	layout-check clock-check-slow clock-check-fast floorplan-check-final connections-check signoff-early floorplan-check sign-lock arith xprop model units fma clean-flow \
 	views view-abstract view-liberty-SS view-liberty-FF view-sdc-func-SS view-sdc-func-FF view-sdc-shift-SS view-sdc-shift-FF \
 	views-check views-abstract-check views-timing-SS views-timing-FF
@@ -76,6 +76,28 @@ eco:
 	  || { cat $(ECO_LOG:.log=_apply.log); exit 1; }
 	@grep -q "FLW-0508" $(ECO_LOG:.log=_apply.log) || { echo "eco: the swaps were not applied"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# release 1.2: the minmax change as an ECO
+# The patches in eco/minmax are applied to a copy of the sources under build/, so the checkout keeps release
+# 1.1 and make rebuilds its database. The copy has its own design.json, whose paths name the copy.
+MINMAX := $(BUILD)/minmax
+MINMAX_SOURCE := $(MINMAX)/source
+MINMAX_PATCHES := $(sort $(wildcard eco/minmax/*.patch))
+MINMAX_RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/minmax
+MINMAX_LOGS := $(FLOW_WORK)/logs/asap7/rop_slice/minmax
+MINMAX_RTL = $(addprefix $(MINMAX_SOURCE)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+minmax-source:
+	rm -rf $(MINMAX_SOURCE)
+	mkdir -p $(MINMAX_SOURCE)
+	cp -r design.json rtl tb model tests sim $(MINMAX_SOURCE)/
+	@test -n "$(MINMAX_PATCHES)" || { echo "minmax-source: no patch in eco/minmax"; exit 1; }
+	for patch in $(MINMAX_PATCHES); do patch -p1 -s -N -d $(MINMAX_SOURCE) < $$patch || exit 1; done
+	python3 scripts/relocate_design.py design.json build/minmax/source > $(MINMAX)/design.json
+
+# The patched RTL is synthesised with the flow's own settings in the variant of the ECO.
+minmax-synth: minmax-source
+	$(ORFS) FLOW_VARIANT=minmax RTL_FILES="$(MINMAX_RTL)" $(MINMAX_RESULTS)/1_2_yosys.v
 
 # sign-off of the layout
 # The whole command runs first, then the project's own checks of the layout, and every one runs even when an
