@@ -19,7 +19,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: all minmax-source minmax-synth ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
+.PHONY: all minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
 	layout-check clock-check-slow clock-check-fast floorplan-check-final connections-check signoff-early floorplan-check sign-lock arith xprop model units fma clean-flow \
 	views view-abstract view-liberty-SS view-liberty-FF view-sdc-func-SS view-sdc-func-FF view-sdc-shift-SS view-sdc-shift-FF \
 	views-check views-abstract-check views-timing-SS views-timing-FF
@@ -97,16 +97,44 @@ minmax-source:
 
 # The patched RTL is synthesised with the flow's own settings in the variant of the ECO.
 minmax-synth: minmax-source
-	$(ORFS) FLOW_VARIANT=minmax RTL_FILES="$(MINMAX_RTL)" $(MINMAX_RESULTS)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=minmax RTL_FILES="$(MINMAX_RTL)" $(MINMAX_RESULTS)/1_synth.odb
+
+# The ECO starts from release 1.1's final database. scripts/eco_cones.py finds the registers whose next state
+# changes and their new cones, and flow/minmax_eco.tcl puts the cones into the routed database. The variant
+# then gets its final report and GDS as the base run does.
+MINMAX_LOG := $(MINMAX_LOGS)/6_0_minmax.log
+
+eco-minmax: eco minmax-synth
+	$(MAKE) --no-print-directory minmax-run
+
+minmax-run:
+	mkdir -p $(MINMAX)/dump $(MINMAX_LOGS)
+	ROP_ODB=$(MINMAX_RESULTS)/1_synth.odb ROP_DUMP=$(MINMAX)/dump/new.txt openroad -no_init -exit -threads 1 scripts/netlist_dump.tcl
+	ROP_ODB=$(ECO_RESULTS)/6_final.odb ROP_DUMP=$(MINMAX)/dump/routed.txt openroad -no_init -exit -threads 1 scripts/netlist_dump.tcl
+	rm -f $(MINMAX)/patch.txt
+	libraries=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p') && \
+	  python3 scripts/eco_cones.py $(MINMAX)/dump/new.txt $(MINMAX)/dump/routed.txt $(MINMAX)/patch.txt $$libraries \
+	  > $(MINMAX)/cones.txt || { cat $(MINMAX)/cones.txt; exit 1; }
+	head -2 $(MINMAX)/cones.txt
+	cp $(ECO_RESULTS)/6_final.odb $(MINMAX_RESULTS)/6_0_start.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(MINMAX_RESULTS)/6_0_start.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(MINMAX_RESULTS)/
+	rm -f $(MINMAX_LOG)
+	ROP_ECO_PATCH=$(MINMAX)/patch.txt $(ORFS) FLOW_VARIANT=minmax RUN_SCRIPT=$(CURDIR)/flow/minmax_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_minmax run
+	@grep -q "FLW-0543" $(MINMAX_LOG) || { echo "eco-minmax: the script did not finish, see $(MINMAX_LOG)"; exit 1; }
+	$(ORFS) FLOW_VARIANT=minmax do-6_report do-gds
 
 # sign-off of the layout
-# The whole command runs first, then the project's own checks of the layout, and every one runs even when an
-# earlier one fails. The views of the final layout are written last.
-FINAL := $(ECO_RESULTS)/6_final.odb
-SIGNOFF_STEPS := signoff-run scan-shift xprop layout-check clock-check-slow clock-check-fast floorplan-check-final \
-	connections-check views
+# The command judges release 1.1's database and the ECO's side by side, then the project's own checks judge
+# the ECO's layout, and every step runs even when an earlier one fails. The views of the ECO's layout are
+# written last.
+LAYOUT := $(MINMAX_RESULTS)
+FINAL := $(LAYOUT)/6_final.odb
+SIGNOFF_STEPS := signoff-runs scan-shift xprop-minmax layout-check clock-check-slow clock-check-fast \
+	floorplan-check-final connections-check views
 
-signoff: eco
+signoff: eco-minmax
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -115,25 +143,34 @@ signoff: eco
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Release 1.1's figures stand in runs/signoff.csv already, so only the ECO's run records its own.
+signoff-runs:
+	$(MAKE) --no-print-directory -k -O -j2 signoff-run signoff-run-minmax
+
 signoff-run:
-	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 8 --record
+	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 7
+
+signoff-run-minmax:
+	signoff run signoff/rop_slice_minmax.toml --out $(BUILD)/signoff/minmax -j 7 --record
 
 scan-shift:
-	sh tests/scan/run.sh $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt
+	sh tests/scan/run.sh $(LAYOUT)/6_final.v $(LAYOUT)/scan_chains.txt
 
 layout-check:
-	ROP_ODB=$(FINAL) ROP_DEF=$(ECO_RESULTS)/6_final.def openroad -no_init -exit -threads 4 scripts/check_layout.tcl
+	ROP_ODB=$(FINAL) ROP_DEF=$(LAYOUT)/6_final.def openroad -no_init -exit -threads 4 scripts/check_layout.tcl
 
 clock-check-slow clock-check-fast: clock-check-%:
-	ROP_CORNER=$* ROP_ODB=$(FINAL) ROP_SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -exit -threads 4 scripts/check_clock.tcl
+	ROP_CORNER=$* ROP_ODB=$(FINAL) ROP_SPEF=$(LAYOUT)/6_final.spef openroad -no_init -exit -threads 4 scripts/check_clock.tcl
 
 # The floorplan targets are those of the placed design, so the final run's legalized placement is judged.
 floorplan-check-final:
 	ROP_ODB=$(LEGAL) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
-# Every cell of the placed design keeps its data sources, through buffers, up to the final layout.
+# Every cell of the placed design keeps its data sources, through buffers, up to the final layout, except the
+# registers that the ECO gives new cones.
 connections-check:
-	ROP_BEFORE=$(RESULTS)/3_place.odb ROP_AFTER=$(FINAL) openroad -no_init -exit -threads 1 scripts/check_connections.tcl
+	ROP_BEFORE=$(RESULTS)/3_place.odb ROP_AFTER=$(FINAL) ROP_CHANGED=$(MINMAX)/cones.txt \
+	  openroad -no_init -exit -threads 1 scripts/check_connections.tcl
 
 # views of the final layout
 # Written anew into $(VIEWS) from the ECO database, three sessions at a time with one thread each, and then
@@ -141,7 +178,7 @@ connections-check:
 # gives sign-off's slacks. ASAP7 has one set of extraction rules, so both corners read the same file.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS FF
-VIEW_SPEF := $(ECO_RESULTS)/6_final.spef
+VIEW_SPEF := $(LAYOUT)/6_final.spef
 VIEW_ENV = ROP_ODB=$(FINAL) ROP_SPEF=$(VIEW_SPEF) ROP_LIBRARIES=$(VIEWS)/libraries.txt ROP_VIEWS_DIR=$(VIEWS) \
 	ROP_CHECK_DIR=$(VIEWS)/check
 VIEW_FILES := rop_slice.gds rop_slice.lef rop_slice.v model/rop_model_pkg.sv model/BUILD.txt \
@@ -154,13 +191,14 @@ views:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs $(VIEWS)/check $(VIEWS)/model
 	$(ORFS) print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(VIEWS)/libraries.txt
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/rop_slice.gds
+	cp $(LAYOUT)/6_final.gds $(VIEWS)/rop_slice.gds
 	cp $(VIEW_SPEF) $(VIEWS)/rop_slice_SS.spef
 	ln $(VIEWS)/rop_slice_SS.spef $(VIEWS)/rop_slice_FF.spef
-	cp model/*.sv model/*.py $(VIEWS)/model/
+	cp $(MINMAX_SOURCE)/model/*.sv $(MINMAX_SOURCE)/model/*.py $(VIEWS)/model/
 	commit=$$(git rev-parse --short HEAD) && printf '%s\n' \
-	  "The reference model is the package rop_model_pkg.sv, which the testbench imports. Commit $$commit builds" \
-	  "and checks it from the repository's root with 'make arith' (python3 model/check_arith.py), which compiles" \
+	  "The reference model is the package rop_model_pkg.sv of release 1.2, which the testbench imports. Commit" \
+	  "$$commit builds it with 'make minmax-source', which applies eco/minmax to a copy of the sources in" \
+	  "build/minmax/source, and checks it there with 'make arith' (python3 model/check_arith.py), which compiles" \
 	  "arith_harness.sv with the package under Verilator and compares it with exact rational arithmetic." \
 	  > $(VIEWS)/model/BUILD.txt
 	$(MAKE) --no-print-directory -k -O -j3 $(VIEW_SESSIONS)
@@ -219,6 +257,10 @@ floorplan-check:
 sign-lock:
 	signoff run signoff/rop_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/lock -j 4
 
+# release 1.2's sources, patched in their copy
+sign-lock-minmax: minmax-source
+	signoff run signoff/rop_slice_minmax.toml --only lock,design,bench --out $(BUILD)/signoff/lock-minmax -j 4
+
 arith:
 	@test -f model/check_arith.py || { echo "arith: model/check_arith.py is missing"; exit 1; }
 	python3 model/check_arith.py
@@ -236,8 +278,13 @@ xprop:
 	@test -f tests/xprop/run.sh || { echo "xprop: tests/xprop/run.sh is missing"; exit 1; }
 	bash tests/xprop/run.sh
 
+# the four-state simulation of the patched RTL, in its copy
+xprop-minmax:
+	@test -f $(MINMAX_SOURCE)/tests/xprop/run.sh || { echo "xprop-minmax: run make minmax-source first"; exit 1; }
+	bash $(MINMAX_SOURCE)/tests/xprop/run.sh
+
 # The checks of the sources run beside the flow, and every step runs even when an earlier one fails.
-CI_SOURCE_STEPS := sign-lock arith xprop model
+CI_SOURCE_STEPS := sign-lock sign-lock-minmax arith xprop model
 CI_LAYOUT_STEPS := ci-place signoff-early floorplan-check
 
 ci:

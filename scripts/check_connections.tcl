@@ -3,6 +3,7 @@
 # Every cell of both keeps the cells that drive its data inputs, counted through buffers, so the stages in
 # between can add buffers, resize cells and swap pins but change no function. Scan inputs, scan enables and
 # clocks are left out, and so are the lockup latches, because the chain re-order and the tree rewire them.
+# ROP_CHANGED lists registers that an ECO rewires on purpose (below).
 foreach name {ROP_BEFORE ROP_AFTER} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "check_connections: $name is not set or names no file"
@@ -60,6 +61,27 @@ proc sources {odb} {
   return $found
 }
 
+# ECO registers
+# ROP_CHANGED, where set, names the report of scripts/eco_cones.py. Its changed registers take new cones in an
+# ECO, so they alone may have other sources, and each of them must be found in both databases.
+set allowed {}
+if {[info exists ::env(ROP_CHANGED)]} {
+  if {[catch {open $::env(ROP_CHANGED)} handle]} {
+    puts "FAIL  connections: $handle"
+    exit 1
+  }
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^eco_cones: changed (\S+)$} $line -> name]} {
+      dict set allowed $name 0
+    }
+  }
+  close $handle
+  if {![dict size $allowed]} {
+    puts "FAIL  connections: $::env(ROP_CHANGED) names no changed register"
+    exit 1
+  }
+}
+
 set before [sources $::env(ROP_BEFORE)]
 set after [sources $::env(ROP_AFTER)]
 set compared 0
@@ -69,9 +91,22 @@ dict for {name drivers} $before {
     continue
   }
   incr compared
+  if {[dict exists $allowed $name]} {
+    dict set allowed $name 1
+    continue
+  }
   if {[dict get $after $name] ne $drivers} {
     lappend changed $name
   }
+}
+dict for {name found} $allowed {
+  if {!$found} {
+    puts "FAIL  connections: changed register $name is not in both databases"
+    exit 1
+  }
+}
+if {[dict size $allowed]} {
+  puts "NOTE  connections: [dict size $allowed] registers of the ECO left out"
 }
 foreach name [lrange $changed 0 19] {
   puts "changed $name: [dict get $before $name] -> [dict get $after $name]"

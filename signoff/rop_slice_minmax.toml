@@ -6,3 +6,9 @@ design = "build/minmax/design.json"
 synth = "build/flow/results/asap7/rop_slice/minmax/1_2_yosys.v"
 odb = "build/flow/results/asap7/rop_slice/minmax/6_final.odb"
 gds = "build/flow/results/asap7/rop_slice/minmax/6_final.gds"
+
+# The ECO keeps release 1.1's ports, pins, outline, clock tree and placement. Its function changes, so the
+# netlist and logic are not kept, and its new cells need base layers.
+[frozen]
+start = "build/flow/results/asap7/rop_slice/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
