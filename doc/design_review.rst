@@ -131,3 +131,95 @@ Neither shows a fault, so the design is unchanged, and each case now has a run o
      - none
      - No change. The write pauses both ports and waits only for the beats already taken, at most FILL_DEPTH of them. ``axi_bvalid`` rose 14 cycles after the write was taken in all five writes of the run with fill beats alone, with an OKAY response. ``quad_ready`` and ``fill_ready`` were low in its first cycle and high in the next, with more than 200 beats still to offer, and the beats taken after it were written in the new format. With quads taken as well the response came 44 to 60 cycles after the write over the three lane counts, and both ports opened the same way. The bound is now stated under Commands in the specification.
      - format phase of the commands run, at LANES 3, 4 and 5
+
+Minimum and maximum numbers
+===========================
+
+Release 1.2 changes only the special result of Min and Max in ``rop_fma``. When exactly one of p and d is a NaN the other operand is returned, and two NaNs give the canonical NaN.
+The cases below were worked by hand through the patched F1 select and by simulation of the patched ``rop_lane`` (Verilator), against the release 1.1 lane vectors with their Min and Max expectations recomputed, directed vectors, and a harness that forwards the result register into the destination at a gap of 6.
+The slice testbench was also run on the patched RTL, with the release 1.1 reference model and with a corrected one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - FP32 Min with source 0x7FC00001 and d = 0x3F400000. Pass 1 gives the canonical p = 0x7FC00000, ``c.nan`` selects ``in_a`` and the result is 0x3F400000. The case holds.
+     - none
+     - None.
+     - ``tests/fma``
+   * - R19
+     - A fill beat stores the negative signalling NaN 0xFFA21EAB, and FP32 Max meets p = 0x3E800000. ``a.nan`` ignores sign and payload, so the result is 0x3E800000. FP16 Min with d = 0xFE55 and p = 0x3800 gives 0x3800. The case holds.
+     - none
+     - None.
+     - ``+test=special``
+   * - R20
+     - Both operands are NaNs, FP32 Min with source 0x7FC00001 and d = 0xFFFFFFFF, FP16 Max with the lane operands 0x7E01 and 0x7C01. ``invalid`` gives 0x7FC00000 and 0x7E00, with sign 0, and clamp stores +0. The case holds.
+     - none
+     - None.
+     - ``tests/fma``
+   * - R21
+     - Signalling NaNs as d (FP32 0x7F800001 against p = 0xBF800000, FP16 0xFC01 against p = 0x3400) return p unchanged. As a source (FP32 0x7F800001) the factor stage makes it the canonical NaN, so d is returned. The case holds, because the minimumNumber rule treats both kinds of NaN alike and the slice has no flags.
+     - none
+     - None.
+     - ``tests/fma``
+   * - R22
+     - A NaN against a signed zero. FP32 Max with p = 0x80000000 and d = 0x7FC00000 gives 0x80000000, and 0x00000000 with clamp. p = 0x7FC00000 against d = 0x00000000 gives 0x00000000, and FP16 p = 0x8000 against d = 0x7E00 gives 0x8000. The case holds.
+     - none
+     - None.
+     - ``tests/fma``
+   * - R23
+     - A subnormal against a NaN. FP32 p = 0x00000001 gives 0x00000001 with and without clamp, and p = 0x807FFFFF gives 0x807FFFFF, or +0 with clamp. FP16 0x0001 and 0x83FF behave the same way. Nothing is flushed. The case holds.
+     - none
+     - None.
+     - ``tests/fma``
+   * - R24
+     - FP16 Max and Min with the FP32 source 0x477FF000, which the factor stage rounds to 0x7C00, and d = 0x7E01. Pass 1 keeps p = 0x7C00, the result is 0x7C00 and clamp stores 0x3C00. The source 0x7F800001 gives p = 0x7E00, so d is returned. The case holds.
+     - none
+     - None.
+     - ``+test=special``
+   * - R25
+     - Pass 1 and the factors. The operand register clears the Min and Max bits in pass 1, so pass 1 is unchanged. A NaN factor Fd (0xFFC00000 from SrcAlpha) is ignored by Min and Max, and FP32 Max with p = 0x3F000000 and d = 0xFFA21EAB gives 0x3F000000. The case holds.
+     - none
+     - None.
+     - ``tests/fma``
+   * - R26
+     - FP16 with bits 31:16 set. The lane returns ``in_a`` whole, so FP16 Max with p = 0x7E00 and an operand of 0xABCD3C00 gives 0xABCD3C00 in simulation. In the slice the read crossbar zero-extends an FP16 channel, and every FP16 result has zero upper bits, so the forward and hold paths carry zero there. ``unpack`` and ``below`` read bits 15:0 only, and the bank write takes bits 15:0. The case holds.
+     - none
+     - None.
+     - ``+test=random``
+   * - R27
+     - The destination forward at a gap of 6. Seven chains of Min and Max (FP32 and FP16, clamp on and off) were run in one lane with the result register fed into ``p2_dst`` six cycles after each producer and two unrelated Add jobs between them. All 39 pass-2 results matched. The case holds.
+     - none
+     - None.
+     - ``+test=dependent``
+   * - R28
+     - A Max chain on one FP32 pixel cleared to 0xFFA21EAB by fill beats, with sources 0x7FC00000, 0xBF800000, 0x7F800001, 0x3E800000, 0x80000000 and 0x3F400000. The stored values are 0x7FC00000, 0xBF800000, 0xBF800000, 0x3E800000, 0x3E800000 and 0x3F400000 as the rule requires. The dependent run fills with unit values only, so it never starts a chain from a NaN.
+     - low
+     - No design change. The dependent run gains a chain of Min and of Max over a NaN fill (0xFFA21EAB, FP16 0x7C01) in both formats.
+     - ``+test=dependent``
+   * - R29
+     - FP32 Min with clamp on a pixel cleared to 0x7FC00000. A first source of 0x7FC00000 gives two NaNs, so +0 is stored, and a second source of 0x3F000000 then gives 0x00000000 instead of the first number 0x3F000000. With Max the +0 is hidden, because clamping max(x, +0) gives the clamp of x. The RTL follows the clamp rule, so the statement that a NaN-cleared target takes the first number over any number of draws is only true for Max or without clamp.
+     - low
+     - The release 1.2 specification states the exception for Min with clamp.
+     - ``+test=dependent``
+   * - R30
+     - The change patches only the RTL. The reference model and the lane vectors still give the canonical NaN, so the patched RTL fails them. The lane test fails 142 of 19,584 jobs (FP32 Min, source 0x7FC00000, d = 0x3F800000: obtained 0x3F800000, expected 0x7FC00000). Seed 1 of the special run stops after 20 errors, for example an evicted word 0x3FA21C14 where 0x7FC00000 was expected, seed 1 of the dependent run ends with 12 errors, and seed 1 of the random run stops after 20.
+     - high
+     - ``eco/minmax`` also patches ``rm_min`` and ``rm_max`` of the reference model, ``vmin`` and ``vmax`` of the arithmetic model and the 142 expected results of the lane vectors. With the corrected models the patched RTL passed all 19,584 lane vectors and seed 1 of the special, dependent and random runs and seed 2 of the random run.
+     - ``+test=special``, ``+test=dependent``, ``+test=random``, ``tests/fma``
+   * - R31
+     - The 96 registers ``f1_special_value[31:0]`` of the three lanes are the only ones whose next state changes. ``f1_special`` stays 1 for every Min and Max, and ``f2_special_value`` depends on ``f1_special_value`` alone. The new select adds one AO21-class level after the 31-bit compare, because ``a.nan`` and ``c.nan`` settle earlier, against +156.48 ps at SS. The paths out of the registers keep their logic. The case holds.
+     - none
+     - None.
+     - ``runs/minmax.rst``
+   * - R32
+     - Hold into the 96 registers. The change removes the hold buffers of the old cones and adds only logic cells, yet the shortest new path (``operand_a`` or ``operand_c`` through the select into D) is as short as the old one, which needed buffers at the flow's 14 ps margin. The FF hold of +31.81 ps was measured with those buffers and is unknown without them.
+     - medium
+     - The change repairs hold on the new cones to the flow's margin, counts the buffers in ``cells_added``, and gives the hold at FF and SS of the 96 D pins before and after.
+     - ``runs/minmax.rst``
