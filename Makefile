@@ -19,7 +19,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: all minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
+.PHONY: all minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax arith-minmax fma-minmax ci ci-steps ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
 	layout-check clock-check-slow clock-check-fast floorplan-check-final connections-check signoff-early floorplan-check sign-lock arith xprop model units fma clean-flow \
 	views view-abstract view-liberty-SS view-liberty-FF view-sdc-func-SS view-sdc-func-FF view-sdc-shift-SS view-sdc-shift-FF \
 	views-check views-abstract-check views-timing-SS views-timing-FF
@@ -261,6 +261,11 @@ sign-lock:
 sign-lock-minmax: minmax-source
 	signoff run signoff/rop_slice_minmax.toml --only lock,design,bench --out $(BUILD)/signoff/lock-minmax -j 4
 
+# The model's arithmetic check and the lane test of release 1.2 run in the copy that make minmax-source wrote.
+arith-minmax fma-minmax: %-minmax:
+	@test -d $(MINMAX_SOURCE) || { echo "$@: run make minmax-source first"; exit 1; }
+	$(MAKE) --no-print-directory -C $(MINMAX_SOURCE) -f $(CURDIR)/Makefile BUILD=$(MINMAX)/build $*
+
 arith:
 	@test -f model/check_arith.py || { echo "arith: model/check_arith.py is missing"; exit 1; }
 	python3 model/check_arith.py
@@ -284,7 +289,7 @@ xprop-minmax:
 	bash $(MINMAX_SOURCE)/tests/xprop/run.sh
 
 # The checks of the sources run beside the flow, and every step runs even when an earlier one fails.
-CI_SOURCE_STEPS := sign-lock sign-lock-minmax arith xprop model
+CI_SOURCE_STEPS := sign-lock arith xprop model sign-lock-minmax arith-minmax fma-minmax
 CI_LAYOUT_STEPS := ci-place signoff-early floorplan-check
 
 ci:

@@ -286,6 +286,15 @@ estimate_parasitics -placement
 report_checks -path_delay max -to $data_pins -format full_clock_expanded
 report_checks -path_delay min -to $data_pins -format full_clock_expanded
 
+# new cells and their places, for the layout record and the rule windows
+set handle [open $::env(RESULTS_DIR)/minmax_added.txt w]
+foreach inst [concat $new_cells $repair_cells] {
+  set box [$inst getBBox]
+  puts $handle [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+close $handle
+
 # A trial stops here, so that the placed change can be judged before routing.
 if {[info exists ::env(ROP_ECO_STOP)] && $::env(ROP_ECO_STOP) eq "placement"} {
   write_db $::env(RESULTS_DIR)/6_0_placed.odb

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# $PYTHON_EXE scripts/drc_windows.py OUT_FOLDER...  (the --out folders of sign-off runs with drc, one a seed)
+# $PYTHON_EXE scripts/drc_windows.py [--cells LIST] OUT_FOLDER...  (the --out folders of sign-off runs with drc,
+# one a seed; LIST holds cells as name, master and centre x and y in um, for example an ECO's new cells)
 import glob
 import math
 import sys
@@ -28,20 +29,35 @@ def window_of(path):
         fail(f"{path} has no layer clipped to a window")
     column = int((xs[len(xs) // 2] - die.left) // (die.width() / columns))
     row = int((ys[len(ys) // 2] - die.bottom) // (die.height() / rows))
-    return (columns, rows), (column, row)
+    return (columns, rows), (column, row), die
 
 
-if len(sys.argv) < 2:
+arguments = sys.argv[1:]
+cells = []
+if arguments[:1] == ["--cells"]:
+    if len(arguments) < 2:
+        fail("--cells names no list")
+    with open(arguments[1]) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 4:
+                fail(f"{arguments[1]}:{number}: unparsed line")
+            cells.append((fields[0], float(fields[2]), float(fields[3])))
+    if not cells:
+        fail(f"{arguments[1]} lists no cell")
+    arguments = arguments[2:]
+if not arguments:
     fail("no sign-off folder given")
 
 grid = None
+die = None
 seen = set()
-for folder in sys.argv[1:]:
+for folder in arguments:
     paths = sorted(glob.glob(f"{folder}/drc/window*.gds"))
     if not paths:
         fail(f"{folder}/drc holds no window")
     for path in paths:
-        size, window = window_of(path)
+        size, window, die = window_of(path)
         if grid is None:
             grid = size
         elif size != grid:
@@ -50,3 +66,17 @@ for folder in sys.argv[1:]:
     print(f"{folder}: {len(paths)} windows, {len(seen)} distinct so far")
 
 print(f"{len(seen)} of {grid[0] * grid[1]} windows ({grid[0]} x {grid[1]})")
+
+# windows of the listed cells
+if cells:
+    held = {}
+    for name, x, y in cells:
+        column = min(int((x - die.left) // (die.width() / grid[0])), grid[0] - 1)
+        row = min(int((y - die.bottom) // (die.height() / grid[1])), grid[1] - 1)
+        held.setdefault((column, row), []).append(name)
+    missed = sorted(window for window in held if window not in seen)
+    print(f"{len(cells)} listed cells lie in {len(held)} windows, {len(held) - len(missed)} of them drawn")
+    for column, row in missed:
+        print(f"not drawn: window column {column} row {row} with {len(held[(column, row)])} listed cells")
+    if missed:
+        sys.exit(1)

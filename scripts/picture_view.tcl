@@ -16,6 +16,12 @@ switch $::env(ROP_VIEW) {
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     gui::set_heatmap RUDY ShowLegend 1
   }
+  eco {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    select -type Inst -name "eco_minmax_*" -highlight 0
+  }
   routing {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false

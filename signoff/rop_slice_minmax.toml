@@ -1,4 +1,8 @@
-include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice_common.toml"]
+include = [
+  "signoff/rop_slice.limits.toml",
+  "signoff/rop_slice_common.toml",
+  "signoff/rop_slice_minmax_removed.toml",
+]
 name = "rop_slice-minmax"
 design = "build/minmax/design.json"
 
@@ -12,3 +16,22 @@ gds = "build/flow/results/asap7/rop_slice/minmax/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/rop_slice/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the cells listed are the old special-value cones of the 96 changed registers, which nothing reads after the ECO"
+
+# ECO targets, about twice the estimate made before the run (runs/minmax.rst): 462 cells added, 412 removed,
+# none moved and about 1,450 nets routed again
+[[goal]]
+figure = "cells_added"
+max = 950
+
+[[goal]]
+figure = "cells_removed"
+max = 850
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2900
