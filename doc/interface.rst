@@ -245,6 +245,7 @@ Fill port
 ---------
 
 One 128-bit tile word is taken per transfer and written in the tile format in force when it is taken.
+The word is stored bit for bit, NaN payloads and signalling NaNs included.
 Fill beats and quads are applied to each pixel in acceptance order, and a fill beat taken in the same cycle as a quad comes first.
 
 Evict port
@@ -421,6 +422,9 @@ A SLOT or TILE write whose strobes leave every field unchanged is still a comman
      - Read 0, writes ignored
 
 The reset value of SLOT_CTRL replaces the destination with the source.
+From release 1.2, Min and Max return the other operand when exactly one of the source and the destination is a NaN of any kind, and the canonical NaN only when both are, as the rop_slice specification gives under Blend passes.
+Release 1.1 returned the canonical NaN when either was a NaN.
+A tile word that a fill beat has cleared to NaNs therefore takes the first number that a Min or Max blend brings, and then keeps the smaller or larger value over later blends.
 SLOT_CONST_R, G, B and A hold the FP32 constants K_R, K_G, K_B and K_A of the slot.
 
 Commands

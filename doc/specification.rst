@@ -177,7 +177,8 @@ Nothing is flushed to zero, and overflow gives an infinity as round to nearest d
 There are no exception flags.
 
 Every NaN result is the canonical quiet NaN of the target format, 0x7FC00000 for FP32 and 0x7E00 for FP16, with sign 0.
-This includes a NaN operand of any kind, the product of zero and infinity, and the sum of infinities of opposite sign.
+A NaN operand of any kind gives this NaN, as do the product of zero and infinity and the sum of infinities of opposite sign.
+Min and Max are the exception, because a NaN there gives way to a number (see Blend passes).
 Note that the factor Zero does not hide a NaN or an infinite operand, because 0 x Inf and 0 x NaN are NaN.
 
 Sources and factors
@@ -248,10 +249,10 @@ Each channel of a covered pixel is one job, computed in two lane passes with the
      - RN_t(Fd*d - p)
    * - 3
      - Min
-     - min(p, d)
+     - minimumNumber(p, d)
    * - 4
      - Max
-     - max(p, d)
+     - maximumNumber(p, d)
    * - 5, 6, 7
      - Add
      - as code 0
@@ -265,8 +266,230 @@ For example, Add with p = -0 and Fd*d = -0 gives -0, Add with p = +0 and Fd*d = 
 Pass 1 is computed by the same datapath with the addend -0, which returns every product unchanged, including -0.
 
 For Min and Max the factor stage forces Fs to One, so p = s_t and the factors play no part.
-If either operand is a NaN the result is the canonical NaN.
-Otherwise the result is the numerically smaller or larger operand itself, bit for bit, with -0 ordered below +0.
+From release 1.2, Min and Max are minimumNumber and maximumNumber of IEEE 754-2019, with -0 ordered below +0.
+When neither operand is a NaN, the result is the smaller or the larger operand itself, bit for bit.
+When exactly one of p and d is a NaN, of any kind (quiet or signalling, with any sign and payload), the result is the other operand, bit for bit.
+Only when both are NaN is the result the canonical NaN of the target format.
+Clamp acts on the result as for the other operations, so a NaN result stores +0.
+Release 1.1 gave the canonical NaN for Min and Max whenever either operand was a NaN.
+
+Pass 1 already turns a NaN source into the canonical NaN, because RN_t gives the canonical NaN for a NaN source of any kind and One x NaN is NaN.
+The NaN that Min and Max meet in p is therefore always the canonical one.
+A signalling NaN or a NaN with another payload reaches them only as d, where a fill beat has stored it, since no operation stores such a NaN.
+For an FP16 tile, p is the source rounded once to FP16, and Min and Max compare that value, not s.
+The source 0x3F801000 (1 + 2^-11) gives p = 0x3C00, 0xB3000000 (-2^-25) gives p = 0x8000 (-0), and 0x477FF000 (65520) gives p = 0x7C00 (+Inf).
+
+A tile word filled with NaNs can therefore stand for "no value yet".
+The first Min or Max that brings a number stores that number, and every later draw keeps the smaller or larger of the stored number and p, over any number of draws.
+With clamp off, a draw whose source is a NaN leaves a stored number unchanged and turns a stored NaN into the canonical NaN.
+
+The table gives worked cases.
+The source s is the FP32 value at ``quad_color``, d is the destination field as the tile holds it, and every result holds for Min and for Max alike.
+
+.. list-table:: Min and Max with NaN operands
+   :header-rows: 1
+   :widths: 9 13 11 11 8 16 16 16
+
+   * - Format
+     - Source s
+     - p
+     - d
+     - Clamp
+     - Case
+     - Result, release 1.2
+     - Result, release 1.1
+   * - FP32
+     - 0x7FC00000
+     - 0x7FC00000
+     - 0x3F000000
+     - off
+     - p a NaN
+     - 0x3F000000
+     - 0x7FC00000
+   * - FP32
+     - 0x3E800000
+     - 0x3E800000
+     - 0xFFC12345
+     - off
+     - d a NaN with a payload
+     - 0x3E800000
+     - 0x7FC00000
+   * - FP32
+     - 0xFFC12345
+     - 0x7FC00000
+     - 0x7FA5A5A5
+     - off
+     - both NaN
+     - 0x7FC00000
+     - 0x7FC00000
+   * - FP32
+     - 0x7F800001
+     - 0x7FC00000
+     - 0xBFC00000
+     - off
+     - signalling source
+     - 0xBFC00000
+     - 0x7FC00000
+   * - FP32
+     - 0x40000000
+     - 0x40000000
+     - 0x7F800001
+     - off
+     - signalling d
+     - 0x40000000
+     - 0x7FC00000
+   * - FP32
+     - 0x7FC00000
+     - 0x7FC00000
+     - 0x80000000
+     - off
+     - NaN against -0
+     - 0x80000000
+     - 0x7FC00000
+   * - FP32
+     - 0x7FC00000
+     - 0x7FC00000
+     - 0x80000000
+     - on
+     - NaN against -0
+     - 0x00000000
+     - 0x00000000
+   * - FP32
+     - 0x00000000
+     - 0x00000000
+     - 0x7FC00000
+     - off
+     - NaN against +0
+     - 0x00000000
+     - 0x7FC00000
+   * - FP32
+     - 0x00000001
+     - 0x00000001
+     - 0xFFFFFFFF
+     - off
+     - subnormal against NaN
+     - 0x00000001
+     - 0x7FC00000
+   * - FP32
+     - 0x40000000
+     - 0x40000000
+     - 0x7FC00000
+     - on
+     - NaN against 2.0
+     - 0x3F800000
+     - 0x00000000
+   * - FP32
+     - 0x7FC00000
+     - 0x7FC00000
+     - 0xBFC00000
+     - on
+     - NaN against -1.5
+     - 0x00000000
+     - 0x00000000
+   * - FP32
+     - 0x7F800001
+     - 0x7FC00000
+     - 0xFFC12345
+     - on
+     - both NaN
+     - 0x00000000
+     - 0x00000000
+   * - FP16
+     - 0xFFC12345
+     - 0x7E00
+     - 0x3800
+     - off
+     - p a NaN
+     - 0x3800
+     - 0x7E00
+   * - FP16
+     - 0x3F801000
+     - 0x3C00
+     - 0xFE55
+     - off
+     - d a NaN with a payload, s rounded
+     - 0x3C00
+     - 0x7E00
+   * - FP16
+     - 0x7F800001
+     - 0x7E00
+     - 0x7D01
+     - off
+     - both NaN, both signalling
+     - 0x7E00
+     - 0x7E00
+   * - FP16
+     - 0xC0000000
+     - 0xC000
+     - 0x7C01
+     - off
+     - signalling d
+     - 0xC000
+     - 0x7E00
+   * - FP16
+     - 0xB3000000
+     - 0x8000
+     - 0x7E00
+     - off
+     - NaN against -0, s rounded
+     - 0x8000
+     - 0x7E00
+   * - FP16
+     - 0xB3000000
+     - 0x8000
+     - 0x7E00
+     - on
+     - NaN against -0
+     - 0x0000
+     - 0x0000
+   * - FP16
+     - 0x7FC00000
+     - 0x7E00
+     - 0x0000
+     - off
+     - NaN against +0
+     - 0x0000
+     - 0x7E00
+   * - FP16
+     - 0x33800000
+     - 0x0001
+     - 0xFFFF
+     - off
+     - subnormal against NaN
+     - 0x0001
+     - 0x7E00
+   * - FP16
+     - 0x7FC00000
+     - 0x7E00
+     - 0x83FF
+     - off
+     - NaN against a subnormal
+     - 0x83FF
+     - 0x7E00
+   * - FP16
+     - 0x477FF000
+     - 0x7C00
+     - 0x7E00
+     - off
+     - NaN against +Inf, s rounded
+     - 0x7C00
+     - 0x7E00
+   * - FP16
+     - 0x477FF000
+     - 0x7C00
+     - 0x7E00
+     - on
+     - NaN against +Inf
+     - 0x3C00
+     - 0x0000
+   * - FP16
+     - 0x7FC00000
+     - 0x7E00
+     - 0x7D01
+     - on
+     - both NaN
+     - 0x0000
+     - 0x0000
 
 Clamp
 -----
@@ -891,9 +1114,10 @@ Exact arithmetic check
 ----------------------
 
 A Python library of exact rational IEEE arithmetic for both formats serves as the external reference.
-The model's arithmetic is checked against it on directed vectors (subnormal operands and results, ties, overflow, 0 x Inf, NaN, signed zeros, exact cancellation, clamp, min and max with zeros and NaN, 1 - a and the FP32-to-FP16 rounding of sources) and on some thousands of random vectors, in both formats.
+The model's arithmetic is checked against it on directed vectors (subnormal operands and results, ties, overflow, 0 x Inf, NaN, signed zeros, exact cancellation, clamp, min and max with zeros and with a NaN of any kind on either side or both, 1 - a and the FP32-to-FP16 rounding of sources) and on some thousands of random vectors, in both formats.
 This follows the theorem-proving stage of *A Methodology for Large-Scale Hardware Verification* (section Theorem Proving), in which the reference model itself is verified against a formal statement of IEEE compliance.
 The lane has its own unit testbench against the same exact reference.
+Its vectors are written from the exact reference by their generator, and the test fails when the committed vectors differ from the generator's output.
 
 Testbench
 ---------
@@ -913,11 +1137,11 @@ Comparing the RTL against the reference model follows the symbolic verification 
    * - workload
      - Sustained FP32 traffic at peak with overlapping full quads, results checked. Prints ``FIGURE lanes`` and ``FIGURE pixels_per_kcycle``. The goal is at least 0.99 of 125 x LANES covered pixels per 1000 cycles. It also gives the activity for power.
    * - random
-     - Random blends over every factor, operation and clamp setting and all four slots, into an FP32 tile and then an FP16 tile
+     - Random blends over every factor, operation and clamp setting and all four slots, into an FP32 tile and then an FP16 tile. One source channel in six and one channel of the first fill in six is a NaN (canonical, quiet with a payload or signalling, of either sign), and fill beats among the quads carry one NaN channel in three.
    * - special
-     - Subnormal sources, factors, destinations and results, NaN, Inf, signed zeros and ties, both formats
+     - Subnormal sources, factors, destinations and results, NaN, Inf, signed zeros and ties, both formats. Then Min and Max, each with clamp off and on in both formats, with a NaN as p, as d or as both, against signed zeros, subnormals, infinities and sources that round in FP16, which include every row of the table under Blend passes.
    * - dependent
-     - Back-to-back blends of one pixel with partial masks at gaps of 1 to 10 cycles, and FP32 quads with ``quad_y[4]`` set between quads to the aliased word. Then a rotation phase in both formats, with single-pixel quads offered back to back in pairs of a producer and its dependent at one pixel. At LANES 3 the producer's channels start at lane 0, 1 and 2 in turn, every in-flight entry holds producers of all three rotations, and each dependent takes its four destination channels at a gap of 6 from the lanes that ran them.
+     - Back-to-back blends of one pixel with partial masks at gaps of 1 to 10 cycles, and FP32 quads with ``quad_y[4]`` set between quads to the aliased word. Then a rotation phase in both formats, with single-pixel quads offered back to back in pairs of a producer and its dependent at one pixel. At LANES 3 the producer's channels start at lane 0, 1 and 2 in turn, every in-flight entry holds producers of all three rotations, and each dependent takes its four destination channels at a gap of 6 from the lanes that ran them. Last, targets cleared to NaNs by fill beats take draws of Max in both formats: 24 back to back at one pixel, which take their destinations forwarded at a gap of 6, then whole quads at four targets, flushed after the first numbers arrive and again after ten more draws at gaps of 0 to 8 cycles. The testbench keeps the expected maximum of every channel apart from the model and checks the model tile against it after each chain.
    * - sparse
      - Traffic with bubbles of varying length and no reset between tests
    * - backpressure
