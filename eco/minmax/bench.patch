@@ -188,7 +188,7 @@
      end
    endtask
  
-+  // an FP16 encoding that is no nan as the FP32 source of the same value
++  // FP32 source of the value of an FP16 encoding, nans aside
 +  function automatic logic [31:0] half_to_single(logic [15:0] h);
 +    int lead;
 +    logic [22:0] fraction;
@@ -239,9 +239,9 @@
 +    end
 +  endfunction
 +
-+  // Targets cleared to nans by fill beats take the first number that Max meets and keep the largest after it.
-+  // The expected channels are kept here apart from the model and compared with the model tile after every draw,
-+  // and the flushes compare the model tile with the slice.
++  // targets cleared to nans by fill beats take the first number that Max meets and keep the largest after it
++  // The expected channels are kept here apart from the model and compared with the model tile after each chain.
++  // The flushes then compare the model tile with the slice.
 +  logic [31:0] chain_best [4][4];
 +  bit          chain_have [4][4];
 +  int          chain_x [4];
