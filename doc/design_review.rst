@@ -201,7 +201,7 @@ The slice testbench was also run on the patched RTL, with the release 1.1 refere
    * - R28
      - A Max chain on one FP32 pixel cleared to 0xFFA21EAB by fill beats, with sources 0x7FC00000, 0xBF800000, 0x7F800001, 0x3E800000, 0x80000000 and 0x3F400000. The stored values are 0x7FC00000, 0xBF800000, 0xBF800000, 0x3E800000, 0x3E800000 and 0x3F400000 as the rule requires. The dependent run fills with unit values only, so it never starts a chain from a NaN.
      - low
-     - No design change. The dependent run gains a chain of Min and of Max over a NaN fill (0xFFA21EAB, FP16 0x7C01) in both formats.
+     - No design change. The dependent run gains Max chains over targets cleared to NaN payloads by fill beats, in both formats, at one pixel back to back and over whole quads, checked against an expected maximum kept apart from the model.
      - ``+test=dependent``
    * - R29
      - FP32 Min with clamp on a pixel cleared to 0x7FC00000. A first source of 0x7FC00000 gives two NaNs, so +0 is stored, and a second source of 0x3F000000 then gives 0x00000000 instead of the first number 0x3F000000. With Max the +0 is hidden, because clamping max(x, +0) gives the clamp of x. The RTL follows the clamp rule, so the statement that a NaN-cleared target takes the first number over any number of draws is only true for Max or without clamp.
@@ -221,5 +221,5 @@ The slice testbench was also run on the patched RTL, with the release 1.1 refere
    * - R32
      - Hold into the 96 registers. The change removes the hold buffers of the old cones and adds only logic cells, yet the shortest new path (``operand_a`` or ``operand_c`` through the select into D) is as short as the old one, which needed buffers at the flow's 14 ps margin. The FF hold of +31.81 ps was measured with those buffers and is unknown without them.
      - medium
-     - The change repairs hold on the new cones to the flow's margin, counts the buffers in ``cells_added``, and gives the hold at FF and SS of the 96 D pins before and after.
+     - The ECO script repairs hold on the new nets whenever a changed path is within the flow's 14 ps hold margin, and every buffer it adds counts in ``cells_added``. The hold at FF and SS of the 96 D pins before and after is in the run record.
      - ``runs/minmax.rst``

@@ -280,8 +280,9 @@ For an FP16 tile, p is the source rounded once to FP16, and Min and Max compare 
 The source 0x3F801000 (1 + 2^-11) gives p = 0x3C00, 0xB3000000 (-2^-25) gives p = 0x8000 (-0), and 0x477FF000 (65520) gives p = 0x7C00 (+Inf).
 
 A tile word filled with NaNs can therefore stand for "no value yet".
-The first Min or Max that brings a number stores that number, and every later draw keeps the smaller or larger of the stored number and p, over any number of draws.
+The first Min or Max that brings a number stores that number, clamped where clamp is on, and every later draw keeps the smaller or larger of the stored number and p, over any number of draws.
 With clamp off, a draw whose source is a NaN leaves a stored number unchanged and turns a stored NaN into the canonical NaN.
+With clamp on, the same draw on a stored NaN gives the canonical NaN, which clamp stores as +0, so the word holds a number from then on and a later Min keeps +0 against every positive number.
 
 The table gives worked cases.
 The source s is the FP32 value at ``quad_color``, d is the destination field as the tile holds it, and every result holds for Min and for Max alike.
