@@ -1,13 +1,13 @@
 # Compares the timing model of the block with the block's own timing, one corner a session, in two steps:
 #   ROP_STEP=block  openroad -no_init -exit scripts/check_views.tcl
 #     the final database with its parasitics and the func constraints: each port group's worst setup and hold
-#     slack as signed off, with the derates, and the clock arrivals that the budgets count from, into
-#     ROP_CHECK_DIR with the wrapper's netlist
+#     slack as signed off, with the derates, the clock arrivals that the budgets count from and the load on
+#     each port, into ROP_CHECK_DIR with the wrapper's netlist
 #   ROP_STEP=model  sta -no_init -exit scripts/check_views.tcl
 #     a wrapper that instantiates the slice by its Liberty cell, read as a top must read it (ROP_LIB with -max,
 #     ROP_LIB_EARLY with -min, the constraints' derates on and the slice's cell left out of them), with the
 #     block's resolved func constraints (ROP_SDC) counted from the clock ports: the same figures, compared
-#     with the block's
+#     with the block's, and the load on each port, which must be the block's
 # ROP_CORNER is SS or FF, and ROP_LIBRARIES the file in which the flow listed its Liberty files. ROP_ODB and
 # ROP_SPEF name the final database and its parasitics.
 set corner $::env(ROP_CORNER)
@@ -76,6 +76,15 @@ proc figures {} {
   return $found
 }
 
+# the capacitance in fF of the net at a port, the load that the constraints put on the port included
+proc port_load {port} {
+  set term [[sta::get_port_pin $port] term]
+  if {$term eq "NULL" || [$term net] eq "NULL"} {
+    fail "[get_full_name $port] has no net"
+  }
+  return [expr {[[$term net] capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
 proc show {value} {
   if {$value eq ""} {
     return none
@@ -107,6 +116,15 @@ if {$step eq "block"} {
   report_worst_slack -max
   report_worst_slack -min
   set signed [figures]
+
+  # port loads as signed off: the net at the port, with the load that the constraints put on it
+  set loads {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ni {input output}} {
+      continue
+    }
+    dict set loads [get_full_name $port] [list [port_load $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]]
+  }
 
   # The block counts each budget from the late arrival at its register in setup and the early one in hold,
   # with the derates, and the resolved constraints name the register of each clock.
@@ -192,7 +210,7 @@ if {$step eq "block"} {
   close $handle
 
   set handle [open $dir/block_$corner.tcl w]
-  foreach name {signed own releases clocks} {
+  foreach name {signed own releases clocks loads} {
     puts $handle [list set $name [set $name]]
   }
   close $handle
@@ -260,6 +278,57 @@ set handle [open $dir/wrapper_func_$corner.sdc w]
 puts $handle [join $lines \n]
 close $handle
 read_sdc $dir/wrapper_func_$corner.sdc
+
+# A top puts its own load on each port of the slice, as the wrapper's constraints do, so the model's pin
+# capacitance must be the block's own and the wrapper's net must carry the block's load: the port's load
+# counted once. 0.01 fF allows for the model's four decimals.
+set load_tolerance 0.01
+if {![dict size $loads]} {
+  fail "the block's figures hold no port loads"
+}
+set mismatched {}
+set worst_load {}
+dict for {name figures} $loads {
+  set port [get_ports -quiet $name]
+  if {[llength $port] != 1} {
+    fail "the wrapper has no port $name"
+  }
+  set block_load [lindex $figures 0]
+  set wrapper_load [port_load $port]
+  dict lappend loads $name $wrapper_load
+  set difference [expr {$wrapper_load - $block_load}]
+  if {abs($difference) > $load_tolerance} {
+    lappend mismatched $name
+  }
+  if {![llength $worst_load] || abs($difference) > abs([lindex $worst_load 0])} {
+    set worst_load [list $difference $name]
+  }
+}
+
+proc pin_capacitance {file pin} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pattern [format {pin\("%s"\)\s*\{[^\}]*?capacitance\s*:\s*([-+.\deE]+)\s*;} $pin]
+  if {![regexp $pattern $text -> value]} {
+    fail "[file tail $file] has no capacitance on $pin"
+  }
+  return $value
+}
+
+foreach clock {core_clk cfg_clk} {
+  lassign [dict get $loads $clock] block_load constraint_load wrapper_load
+  puts [format "NOTE  %s %s: %.2f fF at the port in the block, %.2f fF of it the constraints' load; the model's pin %.2f fF (late) and %.2f fF (early), the wrapper's net %.2f fF" \
+    $corner $clock $block_load $constraint_load [pin_capacitance $::env(ROP_LIB) $clock] \
+    [pin_capacitance $::env(ROP_LIB_EARLY) $clock] $wrapper_load]
+}
+if {[llength $mismatched]} {
+  puts [format "FAIL  %s port loads      %d of %d ports load the wrapper unlike the block, up to %+.2f fF at %s (tolerance %.2f fF)" \
+    $corner [llength $mismatched] [dict size $loads] {*}$worst_load $load_tolerance]
+} else {
+  puts [format "PASS  %s port loads      %d ports load the wrapper as the block, at most %+.4f fF apart at %s (tolerance %.2f fF)" \
+    $corner [dict size $loads] {*}$worst_load $load_tolerance]
+}
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 set model [figures]
@@ -311,9 +380,17 @@ if {$difference > 0} {
 } else {
   set reading [format "reads at least %.2f ps less slack than the block (%s)" [expr {-$difference}] $where]
 }
+set faults {}
 if {$failed} {
-  puts [format "views-check %s: FAIL, %d of %d groups optimistic beyond %.0f ps; the model %s" $corner $failed [dict size $checks] $tolerance $reading]
-} else {
-  puts [format "views-check %s: PASS, no group optimistic beyond %.0f ps; the model %s" $corner $tolerance $reading]
+  lappend faults [format "%d of %d groups optimistic beyond %.0f ps" $failed [dict size $checks] $tolerance]
 }
-exit [expr {$failed > 0}]
+if {[llength $mismatched]} {
+  lappend faults [format "%d of %d ports loaded unlike the block" [llength $mismatched] [dict size $loads]]
+}
+if {[llength $faults]} {
+  puts [format "views-check %s: FAIL, %s; the model %s" $corner [join $faults { and }] $reading]
+} else {
+  puts [format "views-check %s: PASS, no group optimistic beyond %.0f ps and every port loaded as in the block; the model %s" \
+    $corner $tolerance $reading]
+}
+exit [expr {[llength $faults] > 0}]

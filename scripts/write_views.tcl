@@ -84,9 +84,28 @@ report_worst_slack -max
 report_worst_slack -min
 
 if {$view eq "liberty"} {
+  # The model is written with the ports unloaded. write_timing_model counts an input's set_load into its pin
+  # capacitance, on which a top puts its own load again, and it keeps the constraints' load in the outputs'
+  # clock-to-output delays. The parasitics are read again after the change, since their reduction holds the
+  # loads that were set when they were read.
+  set port_loads {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[sta::port_ext_wire_cap $port max] != 0} {
+      error "[get_full_name $port] has a wire load in the constraints, which would be lost here"
+    }
+    dict set port_loads $port [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
+  }
+  set_load 0 [concat [all_inputs] [all_outputs]]
+  read_spef $::env(ROP_SPEF)
+
   # write_timing_model leaves the derates out. The model it writes is kept in ROP_CHECK_DIR, and
   # scripts/derate_model.py adds the derates to it from the figures below.
   write_timing_model -library_name rop_slice_$corner -cell_name rop_slice $::env(ROP_CHECK_DIR)/rop_slice_${corner}_underated.lib
+
+  dict for {port load} $port_loads {
+    set_load $load $port
+  }
+  read_spef $::env(ROP_SPEF)
 
   # port figures with and without the derates
   proc arrival {pin rf side} {
@@ -141,14 +160,8 @@ if {$view eq "liberty"} {
   set index [split [string map {" " ""} $index] ,]
 
   set derated [port_figures]
-  set loads {}
   foreach port [all_outputs] {
-    if {[sta::port_ext_wire_cap $port max] != 0} {
-      error "[get_full_name $port] has a wire load in the constraints, which would be lost here"
-    }
-    set load [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
-    dict set loads $port $load
-    dict set derated "[get_full_name $port] load all" [format %.4f $load]
+    dict set derated "[get_full_name $port] load all" [format %.4f [dict get $port_loads $port]]
   }
   foreach load $index {
     set_load $load [all_outputs]
@@ -164,7 +177,7 @@ if {$view eq "liberty"} {
       }
     }
   }
-  dict for {port load} $loads {
+  dict for {port load} $port_loads {
     set_load $load $port
   }
   read_spef $::env(ROP_SPEF)
