@@ -590,6 +590,8 @@ Every file of one run comes from the same database, and the target fails on any 
 
 Each model is written in a session with its corner alone, because with several corners loaded the fast view gets the slow clock-to-output.
 It is written without driving cells on the ports, since the timing model counts a port's driver into its arcs and a clock port's into every arc.
+It is also written without the constraints' loads on the ports, and the parasitics are read again once they are off.
+``write_timing_model`` counts the load on an input into the pin's capacitance, so with the loads on, every input pin of the model carried the 4 fF that a top puts on the port itself.
 ``write_timing_model`` leaves the derates out, so ``scripts/derate_model.py`` writes the late and the early file of a corner from its model and the block's own port figures, and names itself in both files as their generator.
 Both files carry the block's on-chip variation.
 A setup or hold arc of an input grows by the slack that the port loses to the derates, less the change in the port's own arrival.
@@ -598,13 +600,37 @@ Each clock-to-output table is pinned to the block's derated arrivals at every lo
 A top reads the pair at each corner, the late file with ``read_liberty -max`` and the early one with ``read_liberty -min``.
 It leaves the slice's instances out of its own derates (``set_timing_derate -early 1.0`` and ``-late 1.0``, with ``-cell_delay`` and ``-cell_check``, on those instances), because the arcs already hold the block's.
 A top that reads the late file alone is optimistic for hold at the outputs.
+
+The pin capacitance of each input is the block's own load at the port, which is its wire and the first cells inside, and that of each output is the block's own load on the output's net beyond its buffer.
+A top counts its own load on a port once, as the sum of that pin capacitance and its own wire and pins.
+With the 4 fF of the constraints on ``core_clk``, for example, the top's clock driver sees the 20.01 fF at SS that the block's port sees in sign-off.
+
+.. list-table:: Pin capacitance of the clock inputs in both files of a corner, run10 (views of commit fd3b4fa)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Pin
+     - SS
+     - FF
+     - Load inside the block
+   * - ``core_clk``
+     - 16.01 fF
+     - 16.92 fF
+     - ``clkbuf_0_core_clk`` and ``delaybuf_1_core_clk`` (``BUFx12f_ASAP7_75t_L``) and 11.49 fF of wire
+   * - ``cfg_clk``
+     - 1.47 fF
+     - 1.62 fF
+     - ``cfg_clk_delay_14`` (``BUFx4f_ASAP7_75t_L``) and 0.50 fF of wire
+
 The resolved func constraints name internal register pins as budget references and serve only with the netlist.
 For the Liberty cell, the clock-port budgets of ``check/wrapper_func_SS.sdc`` and ``check/wrapper_func_FF.sdc`` apply.
 
 ``make views-check`` reads the pair as a top must, with the derates of the written func constraints on and the slice left out of them.
 At each corner it compares the worst setup and hold slack of each port group, inputs and outputs apart, with the block's signed-off timing, derates included.
 A group fails where the model reads more than 10 ps more slack than the block, and less slack is allowed.
-The tolerance covers the model's own error, which reached 9.2 ps at the inputs on run7 and 6.92 ps at the outputs on run9 after pinning, the latter from the clock's entry at an ideal edge and the ``core_clk`` pin capacitance counted twice.
+The tolerance covers the model's own error, which reached 9.2 ps at the inputs on run7 and 6.92 ps at the outputs on run9 after pinning.
+The check also fails a port of the wrapper whose net differs from the block's net at that port by more than 0.01 fF, the constraints' load included in both, so a model or a wrapper that counts a port's load twice or leaves it out does not pass.
+The 0.01 fF allows for the four decimals of the model's capacitance.
 The check also holds the abstract's pins to the database's ports and to the pin sides of the specification.
 
 The views of the table below were written from ``6_final.odb`` and ``6_final.spef`` of run10 with the views code of commit e625c48, and checked with its ``make views-check``.
@@ -671,6 +697,73 @@ Where the model reads less, a top timed from it is pessimistic.
 The largest such case is the resets at SS, 14.87 ps, whose arcs hold the synchronizers' clock latency from an ideal edge.
 Note that at FF the model leaves the scan and test inputs +0.39 ps of hold where the block has +5.05 ps.
 
+In those views every input pin carried the constraints' 4 fF in its capacitance, and the wrapper put the 4 fF on again.
+The views of commit fd3b4fa count each load once, and ``make views`` on run10's layout with that commit gave the figures below.
+All 959 ports loaded the wrapper as in the block (within 0.0001 fF) at both corners, and the port figures that derate the model were the same as before to the last digit.
+FF passed, and SS failed at every output group in setup.
+
+.. list-table:: Views check, run10 (``6_final.odb`` of run10, views of commit fd3b4fa), model less block in ps
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - ``quad`` in
+     - +1.38
+     - +6.07
+     - +5.02
+     - -3.52
+   * - ``quad`` out
+     - +14.50 (fails)
+     - -9.89
+     - +0.20
+     - +0.63
+   * - ``fill`` and ``evict`` in
+     - +2.27
+     - +5.94
+     - +5.31
+     - -3.60
+   * - ``fill`` and ``evict`` out
+     - +14.49 (fails)
+     - -9.90
+     - +0.21
+     - +0.63
+   * - ``axi`` in
+     - +1.64
+     - +3.05
+     - +1.22
+     - +0.57
+   * - ``axi`` out
+     - +11.63 (fails)
+     - -9.52
+     - +4.34
+     - -3.61
+   * - Scan and test in
+     - +1.29
+     - +3.78
+     - +4.93
+     - -3.74
+   * - Scan and test out
+     - +12.29 (fails)
+     - -9.59
+     - -0.01
+     - -3.61
+   * - Resets in
+     - -1.22
+     - none
+     - +0.02
+     - none
+
+The block's own slacks are those of the table above.
+The model's clock arcs start from an ideal edge at the pin.
+Behind the constraints' ``BUFx2_ASAP7_75t_R`` the block's ``core_clk`` port has a 161 ps slew at SS, and the first buffer (``delaybuf_1_core_clk``) then takes 37.52 ps, where the wire and the buffer take 25.85 ps from an ideal edge.
+The model's clock therefore reaches the registers about 13 ps early at SS, which is more setup slack at the outputs.
+With the load counted twice, the wrapper's clock driver took 83.02 ps at 24.01 fF instead of 69.52 ps at 20.01 fF, and those 13.5 ps hid the error.
+Until the clock's entry is modelled, the views that pass the check are those of commit e625c48 above, whose input pins carry the constraints' load.
+
 Sources and open points
 =======================
 
@@ -686,7 +779,7 @@ The late arrivals of the last clock row and the skews below it are those of the 
 Not measured:
 
 * Any top reading the views. The views of run10 were built and checked against the block, not against a top, and no top has read the late and early files as a pair.
-* A top's own load on ``core_clk``. ``write_timing_model`` counts the port's load into the model's pin capacitance and the check's wrapper puts it on again, and a top that puts its own load on ``core_clk`` will count it twice as well.
+* The clock's entry into the timing model. Its clock arcs start from an ideal edge at ``core_clk`` and ``cfg_clk``, so behind a driver as weak as the constraints' the model's clock is early, by about 13 ps at SS, and the views of commit fd3b4fa fail the check at SS. The error shrinks with the slew of the top's clock at the pin, which was not measured.
 * The clock-to-output tables between the measured loads, and above 92.16 fF, where the timer extrapolates.
 * Any top-level layout. The spacing between copies is a derivation, and no DRC has been run across abutted copies or channels.
 * The drop with the top's grid, and current density (sign-off does not judge it).

@@ -358,3 +358,82 @@ optimistic at those two (early library, ``axi_rresp[1]`` falling, at 46.08 fF). 
 the error should be smaller, but it was not measured. Above 92.16 fF the timer extrapolates from the table's
 last two loads, which was not checked either. The clock port's load counted twice in the check's wrapper was
 left as it is, and a top that puts its own load on ``core_clk`` will count it twice as well.
+
+Port loads counted once
+-----------------------
+
+``make views`` was run on the release 1.1 layout (run10's ``build/flow`` linked into an empty ``build`` folder),
+once with the views code of commit a10a3d4 and once with that of commit fd3b4fa. Each run took about 8 minutes.
+The first gave the run10 figures of the integration notes (section Views) to the last digit, with the model
+reading at most 2.80 ps more slack than the block at SS and 5.66 ps at FF.
+
+In that model every input pin held the 4 fF that the func constraints put on each port. ``write_timing_model``
+takes an input pin's capacitance from the load on the port, the constraints' ``set_load`` included, and the
+wrapper's constraints put the 4 fF on again, as a top puts its own load on. ``core_clk`` read 20.01 fF at SS, which
+is its two ``BUFx12f_ASAP7_75t_L`` inputs (4.52 fF), 11.49 fF of wire and the 4 fF. 743 of the 747 inputs were
+4.00 fF heavy. The other four (``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``) have no net inside and were
+written with none. The outputs' pin capacitance is the block's wire beyond the
+output buffer and was right, but their raw clock-to-output tables kept the load through the parasitics, which
+had been reduced with it on, and stood 7.76 to 12.75 ps above the block at SS before pinning. Taking the loads
+off alone does not help, since the reduction keeps the load that was set when the parasitics were read.
+
+Commit fd3b4fa takes every port's load off in the liberty session, reads the parasitics again, writes the model,
+and puts the loads back with one more read. The port figures (``check/derates_SS.txt`` and ``_FF``) came out the
+same to the last digit, and the raw tables now stand 0.15 to 5.31 ps below the block's latest arrival at SS
+(0.15 to 6.75 ps at FF). ``make views-check`` also holds the net at each port of the wrapper to the block's net at
+that port, loads included, within 0.01 fF::
+
+   NOTE  SS core_clk: 20.01 fF at the port in the block, 4.00 fF of it the constraints' load; the model's pin 16.01 fF (late) and 16.01 fF (early), the wrapper's net 20.01 fF
+   PASS  SS port loads      959 ports load the wrapper as the block, at most -0.0000 fF apart at axi_rdata[15] (tolerance 0.01 fF)
+   PASS  FF port loads      959 ports load the wrapper as the block, at most -0.0001 fF apart at core_clk (tolerance 0.01 fF)
+
+==========================  ==================  ==================
+figure                      commit a10a3d4      commit fd3b4fa
+==========================  ==================  ==================
+``core_clk`` pin, SS        20.01 fF            16.01 fF
+``core_clk`` pin, FF        20.92 fF            16.92 fF
+``cfg_clk`` pin, SS         5.47 fF             1.47 fF
+``cfg_clk`` pin, FF         5.62 fF             1.62 fF
+wrapper's clock driver, SS  83.02 ps, 24.01 fF  69.52 ps, 20.01 fF
+quad out, SS                +1.00, +2.31        +14.50, -9.89
+fill/evict out, SS          +0.99, +2.31        +14.49, -9.90
+axi out, SS                 -1.99, +2.80        +11.63, -9.52
+scan/test out, SS           -1.20, +2.73        +12.29, -9.59
+inputs, SS                  -0.88 to +2.15      +1.29 to +6.07
+resets in, SS               -14.87              -1.22
+quad out, FF                -5.36, +5.66        +0.20, +0.63
+fill/evict out, FF          -5.34, +5.65        +0.21, +0.63
+inputs, FF                  -4.65 to +5.28      -3.74 to +5.31
+most optimistic, SS         +2.80 (PASS)        +14.50 (FAIL)
+most optimistic, FF         +5.66 (PASS)        +5.31 (PASS)
+==========================  ==================  ==================
+
+Both pins are the same in the late and the early file. The group rows give the model's slack less the block's in
+ps, setup then hold, and the driver row is the late path to ``evict_valid``.
+
+FF now passes with the outputs within 0.63 ps, but SS fails the four output groups in setup::
+
+   FAIL  SS quad out       setup +349.39 block, +363.89 model, difference +14.50; hold +135.23 block, +125.33 model, difference -9.89 (tolerance 10 ps)
+   views-check SS: FAIL, 4 of 9 groups optimistic beyond 10 ps; the model reads at most 14.50 ps more slack than the block (quad out setup)
+
+The model's clock arcs start from an ideal edge at the pin, where the block's clock comes from the constraints'
+``BUFx2_ASAP7_75t_R`` with a 161.04 ps slew at SS. Timed as signed off, the path to ``evict_valid`` reaches
+``delaybuf_1_core_clk/Y`` at 108.26 ps, 70.74 ps of it in the driver; from an ideal edge it is there at 25.85 ps,
+where the block's figures for the model are measured. Behind the driver the model is 13.3 ps early, 11.7 ps of
+it at that buffer and most of the rest at the next, and the wrapper's driver takes 1.2 ps less than the block's,
+14.46 ps in all at ``evict_valid``. With the load counted twice the
+wrapper's driver took 13.5 ps longer, which hid this error at SS; the check passed by that cancellation and not
+by the model's accuracy.
+
+The model of commit a10a3d4, checked with the new ``views-check`` (``make views-timing-SS views-timing-FF`` with
+``VIEWS`` naming a copy of its views), failed the load check at both corners::
+
+   FAIL  SS port loads      743 of 959 ports load the wrapper unlike the block, up to +4.00 fF at quad_color[474] (tolerance 0.01 fF)
+   views-check SS: FAIL, 743 of 959 ports loaded unlike the block; the model reads at most 2.80 ps more slack than the block (axi out hold)
+   FAIL  FF port loads      743 of 959 ports load the wrapper unlike the block, up to +4.00 fF at quad_color[232] (tolerance 0.01 fF)
+
+Open: the clock's entry at an ideal edge, which fails the check at SS with the loads counted once. The views of
+commit fd3b4fa are therefore not views to hand off, and ``make signoff`` fails its views step until the model's
+clock arcs carry the slew at the pin. Not checked: the model's error for a top whose clock reaches ``core_clk``
+with a sharper edge than the constraints' driver gives, and the first stage of ``cfg_clk`` at SS, whose share of
+the axi outputs' +11.63 ps was not separated.
