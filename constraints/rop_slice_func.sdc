@@ -36,7 +36,7 @@ if {![info exists ::env(ROP_SCAN_EN_FREE)] || !$::env(ROP_SCAN_EN_FREE)} {
 set_case_analysis 0 [get_ports test_mode]
 
 # port drive and load
-# The timing model (ROP_VIEWS=1) is written undriven: it counts a driver into its arcs, a clock port's into all.
+# ROP_VIEWS=1 leaves the inputs undriven, which gives the timing model ideal edges at its pins.
 if {![info exists ::env(ROP_VIEWS)] || !$::env(ROP_VIEWS)} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }

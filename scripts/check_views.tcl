@@ -31,11 +31,11 @@ set checks {
   {resets in} setup
 }
 
-# The model must never read more slack than the signed-off block, but it may by its own error. Its clock enters
-# at an ideal edge and a lumped pin, where the block's enters through the port's driver into the tree. On run9
-# the model's clock was up to 6.9 ps late at FF, which reads as more setup slack at the inputs and more hold
-# slack at the outputs, whose tables are pinned to the block's own arrivals. With interpolation and lumped port
-# loads the inputs' error reached 9.2 ps (run7, fill/evict setup at SS), so 10 ps is allowed.
+# The model must never read more slack than the signed-off block, but it may by its own error. Its arcs take
+# the edge of the port's driver, but timed from an undriven port, whose wire OpenSTA gives more delay and slew
+# than behind a driver. On run10 core_clk was 6.4 ps late at SS, which reads as more setup slack at the inputs
+# and more hold slack at the outputs (8.0 ps). With interpolation and lumped port loads the inputs' error reached
+# 9.2 ps (run7, fill/evict setup at SS), so 10 ps is allowed.
 set tolerance 10.0
 
 proc fail {message} {

@@ -66,11 +66,6 @@ read_db $::env(ROP_ODB)
 read_spef $::env(ROP_SPEF)
 set ::clock_tree_built 1
 if {$view eq "liberty"} {
-  # The model is written without the ports' driving cells (ROP_VIEWS in the constraints), unless ROP_VIEWS=0
-  # asks for the constraints as signed off.
-  if {![info exists ::env(ROP_VIEWS)]} {
-    set ::env(ROP_VIEWS) 1
-  }
   set mode func
 } else {
   set mode $::env(ROP_MODE)
@@ -84,6 +79,43 @@ report_worst_slack -max
 report_worst_slack -min
 
 if {$view eq "liberty"} {
+  # input edges
+  # write_timing_model keeps an input's drive, which would count the driver into that input's arcs and a clock
+  # port's driver into every arc. Each driver is therefore replaced by the edge it gives at its port as signed
+  # off, so that the first cells inside see the block's own slew. Note that OpenSTA times the wire of an undriven
+  # port with more delay and slew degradation than behind a driver, which puts core_clk about 6 ps late at SS.
+  # ROP_VIEWS=1 leaves the ports undriven in the constraints, and the model then starts from ideal edges.
+  set port_edges {}
+  foreach port [all_inputs] {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach rf {rise fall} {
+      foreach side {min max} {
+        dict set port_edges $port "$rf $side" [$vertex slew $rf $side]
+      }
+    }
+  }
+  dict for {port edges} $port_edges {
+    dict for {key slew} $edges {
+      lassign $key rf side
+      set_input_transition -$rf -$side [expr {$slew * 1e12}] $port
+    }
+    # OpenSTA has no command that removes a driving cell, and a driving cell overrides set_input_transition.
+    # The cell is cleared with the call under set_driving_cell, and the edges are read back below.
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+  }
+  report_worst_slack -max
+  dict for {port edges} $port_edges {
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    dict for {key slew} $edges {
+      if {abs([$vertex slew {*}$key] - $slew) > 1e-15} {
+        error "[get_full_name $port]: $key edge [expr {[$vertex slew {*}$key] * 1e12}] ps after its driver was replaced, [expr {$slew * 1e12}] ps wanted"
+      }
+    }
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} {
+      puts "clock edge [get_full_name $port]: [join [lmap {key slew} $edges { format "%s %.2f" $key [expr {$slew * 1e12}] }] {, }] ps"
+    }
+  }
+
   # The model is written with the ports unloaded. write_timing_model counts an input's set_load into its pin
   # capacitance, on which a top puts its own load again, and it keeps the constraints' load in the outputs'
   # clock-to-output delays. The parasitics are read again after the change, since their reduction holds the
@@ -195,6 +227,24 @@ if {$view eq "liberty"} {
     } else {
       puts $handle "$key [dict get $plain $key] $value"
     }
+  }
+  close $handle
+
+  # clock entry against the edge at the port
+  # The model holds the clock's arcs at the driver's edge alone, so the reference register's arrival without
+  # derates is read at other edges for the integration notes.
+  set handle [open $::env(ROP_CHECK_DIR)/clock_entry_$corner.txt w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock
+    set port [get_ports $clock]
+    set edge [expr {[dict get $port_edges $port "rise max"] * 1e12}]
+    foreach share {0 0.25 0.5 0.75 1 1.25} {
+      set_input_transition -rise -max [expr {$edge * $share}] $port
+      report_worst_slack -max
+      puts $handle [format "%s rising edge %.2f ps, reference register %s ps after the pin" $clock \
+        [expr {$edge * $share}] [arrival $::clock_arrival::chosen($key) rise max]]
+    }
+    set_input_transition -rise -max $edge $port
   }
   close $handle
   exit 0
