@@ -481,7 +481,7 @@ Every output leaves a flop placed at its pin, and the quad and fill inputs are t
      - not checked
 
 In shift every port has half the 10 ns period, 5.0 ns for the maximum and 0 for the minimum, and the setup slack of the shift mode was +4.32 ns at SS in run10.
-The Liberty views give each port's timing as tables of slew and load, so the top times its paths with them and not against these budgets alone.
+The Liberty views give each output's timing as tables of load and each input's as fixed values at the edge of the constraints' driver (see Clock edge at the pins), so the top times its paths with them and not against these budgets alone.
 
 Scan
 ====
@@ -586,10 +586,12 @@ Every file of one run comes from the same database, and the target fails on any 
    * - ``model/``
      - The reference model sources and the command that builds and checks them
    * - ``check/``
-     - The wrapper of the timing model and its constraints at each corner, the model as ``write_timing_model`` wrote it (``rop_slice_SS_underated.lib``, ``_FF`` alike) and the port figures that derate it (``derates_SS.txt``, ``_FF`` alike)
+     - The wrapper of the timing model and its constraints at each corner, the model as ``write_timing_model`` wrote it (``rop_slice_SS_underated.lib``, ``_FF`` alike), the port figures that derate it (``derates_SS.txt``, ``_FF`` alike) and the reference registers' arrivals against the clock edge (``clock_entry_SS.txt``, ``_FF`` alike)
 
 Each model is written in a session with its corner alone, because with several corners loaded the fast view gets the slow clock-to-output.
-It is written without driving cells on the ports, since the timing model counts a port's driver into its arcs and a clock port's into every arc.
+The arcs of the model do not depend on the slew at an input pin (its setup, hold and clock-tree arcs are scalars, and its clock-to-output tables are indexed by the output's load alone), so each arc holds the edge that its input had when the model was written.
+The constraints' ``BUFx2_ASAP7_75t_R`` on each input is therefore replaced by the edge it gives at that port in sign-off, and the first cells inside are timed at that edge.
+The driver itself is left out, because the top drives the pins.
 It is also written without the constraints' loads on the ports, and the parasitics are read again once they are off.
 ``write_timing_model`` counts the load on an input into the pin's capacitance, so with the loads on, every input pin of the model carried the 4 fF that a top puts on the port itself.
 ``write_timing_model`` leaves the derates out, so ``scripts/derate_model.py`` writes the late and the early file of a corner from its model and the block's own port figures, and names itself in both files as their generator.
@@ -605,7 +607,7 @@ The pin capacitance of each input is the block's own load at the port, which is 
 A top counts its own load on a port once, as the sum of that pin capacitance and its own wire and pins.
 With the 4 fF of the constraints on ``core_clk``, for example, the top's clock driver sees the 20.01 fF at SS that the block's port sees in sign-off.
 
-.. list-table:: Pin capacitance of the clock inputs in both files of a corner, run10 (views of commit fd3b4fa)
+.. list-table:: Pin capacitance of the clock inputs in both files of a corner, run10 (views of commits fd3b4fa and 0ce1c97)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -628,7 +630,7 @@ For the Liberty cell, the clock-port budgets of ``check/wrapper_func_SS.sdc`` an
 ``make views-check`` reads the pair as a top must, with the derates of the written func constraints on and the slice left out of them.
 At each corner it compares the worst setup and hold slack of each port group, inputs and outputs apart, with the block's signed-off timing, derates included.
 A group fails where the model reads more than 10 ps more slack than the block, and less slack is allowed.
-The tolerance covers the model's own error, which reached 9.2 ps at the inputs on run7 and 6.92 ps at the outputs on run9 after pinning.
+The tolerance covers the model's own error, which reached 9.2 ps at the inputs on run7 and 7.99 ps at the outputs on run10 (see Clock edge at the pins).
 The check also fails a port of the wrapper whose net differs from the block's net at that port by more than 0.01 fF, the constraints' load included in both, so a model or a wrapper that counts a port's load twice or leaves it out does not pass.
 The 0.01 fF allows for the four decimals of the model's capacitance.
 The check also holds the abstract's pins to the database's ports and to the pin sides of the specification.
@@ -698,11 +700,11 @@ The largest such case is the resets at SS, 14.87 ps, whose arcs hold the synchro
 Note that at FF the model leaves the scan and test inputs +0.39 ps of hold where the block has +5.05 ps.
 
 In those views every input pin carried the constraints' 4 fF in its capacitance, and the wrapper put the 4 fF on again.
-The views of commit fd3b4fa count each load once, and ``make views`` on run10's layout with that commit gave the figures below.
-All 959 ports loaded the wrapper as in the block (within 0.0001 fF) at both corners, and the port figures that derate the model were the same as before to the last digit.
-FF passed, and SS failed at every output group in setup.
+The views of commit fd3b4fa count each load once, but their model started from ideal edges at the inputs, and they failed at SS with the model up to 14.50 ps optimistic at the outputs in setup.
+The views of commit 0ce1c97 count each load once and take each input at its driver's edge.
+``make views`` on run10's layout with that commit passed at both corners, with all 959 ports loading the wrapper as in the block (within 0.0001 fF).
 
-.. list-table:: Views check, run10 (``6_final.odb`` of run10, views of commit fd3b4fa), model less block in ps
+.. list-table:: Views check, run10 (``6_final.odb`` of run10, views of commit 0ce1c97), model less block in ps
    :header-rows: 1
    :widths: 24 19 19 19 19
 
@@ -712,57 +714,114 @@ FF passed, and SS failed at every output group in setup.
      - Setup at FF
      - Hold at FF
    * - ``quad`` in
-     - +1.38
-     - +6.07
-     - +5.02
-     - -3.52
+     - +7.98
+     - -5.11
+     - +5.92
+     - -5.41
    * - ``quad`` out
-     - +14.50 (fails)
-     - -9.89
-     - +0.20
-     - +0.63
+     - -5.50
+     - +7.99
+     - -5.62
+     - +5.95
    * - ``fill`` and ``evict`` in
-     - +2.27
-     - +5.94
-     - +5.31
-     - -3.60
+     - +7.91
+     - -5.09
+     - +5.75
+     - -5.40
    * - ``fill`` and ``evict`` out
-     - +14.49 (fails)
-     - -9.90
-     - +0.21
-     - +0.63
+     - -5.51
+     - +7.99
+     - -5.61
+     - +5.94
    * - ``axi`` in
-     - +1.64
-     - +3.05
-     - +1.22
-     - +0.57
+     - +0.80
+     - +0.38
+     - +0.28
+     - +0.19
    * - ``axi`` out
-     - +11.63 (fails)
-     - -9.52
-     - +4.34
-     - -3.61
+     - -0.05
+     - +0.82
+     - -0.08
+     - +0.34
    * - Scan and test in
-     - +1.29
-     - +3.78
-     - +4.93
-     - -3.74
+     - +7.98
+     - -3.01
+     - +5.89
+     - -3.71
    * - Scan and test out
-     - +12.29 (fails)
-     - -9.59
-     - -0.01
-     - -3.61
+     - -3.72
+     - +0.75
+     - -4.08
+     - +0.34
    * - Resets in
-     - -1.22
+     - +0.35
      - none
-     - +0.02
+     - +0.20
      - none
 
 The block's own slacks are those of the table above.
-The model's clock arcs start from an ideal edge at the pin.
-Behind the constraints' ``BUFx2_ASAP7_75t_R`` the block's ``core_clk`` port has a 161 ps slew at SS, and the first buffer (``delaybuf_1_core_clk``) then takes 37.52 ps, where the wire and the buffer take 25.85 ps from an ideal edge.
-The model's clock therefore reaches the registers about 13 ps early at SS, which is more setup slack at the outputs.
-With the load counted twice, the wrapper's clock driver took 83.02 ps at 24.01 fF instead of 69.52 ps at 20.01 fF, and those 13.5 ps hid the error.
-Until the clock's entry is modelled, the views that pass the check are those of commit e625c48 above, whose input pins carry the constraints' load.
+The model reads at most 7.99 ps more slack than the block at SS and 5.95 ps at FF, both at the outputs in hold.
+Note that at FF the model leaves the scan and test inputs +1.34 ps of hold where the block has +5.05 ps.
+
+Clock edge at the pins
+----------------------
+
+The model's clock arcs count from the 50% crossing at ``core_clk`` and ``cfg_clk`` and assume the edge that the constraints' driver gives there in sign-off.
+
+.. list-table:: Clock edge assumed by the timing model, rise and fall, earliest to latest, run10 (views of commit 0ce1c97)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - SS, ps
+     - FF, ps
+   * - ``core_clk``
+     - 152.46 to 161.04, 112.45 to 119.15
+     - 68.63 to 71.86, 58.88 to 61.89
+   * - ``cfg_clk``
+     - 43.81 to 45.54, 34.02 to 35.25
+     - 19.33 to 19.98, 16.95 to 17.47
+
+OpenSTA gives the wire behind an undriven port more delay and slew than behind a driver, so the model's ``core_clk`` reaches the registers 6.4 ps later than the block's at SS.
+This is the largest part of the error in the table above, and it reads as more setup slack at the inputs and more hold slack at the outputs.
+
+A top whose edge at a clock pin differs from the assumed one reaches the block's registers at another time, and the model does not show it.
+A sharper edge brings the clock earlier, which takes hold slack from the outputs and setup slack from the inputs against the model, and a slower edge does the reverse.
+The top must allow for the difference, for example as extra hold uncertainty at the outputs and setup uncertainty at the inputs.
+The table gives the reference register's arrival without derates at other rising edges, read on the block from the undriven port.
+
+.. list-table:: Reference register's arrival after the pin against the rising edge at the pin, run10 (views of commit 0ce1c97)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Pin and corner
+     - Ideal edge
+     - Half the assumed edge
+     - Assumed edge
+     - Change per ps of edge near the assumed one
+   * - ``core_clk``, SS
+     - 272.56 ps
+     - 284.95 ps (80.52 ps)
+     - 291.61 ps (161.04 ps)
+     - 0.075 ps below it, 0.055 ps above it
+   * - ``core_clk``, FF
+     - 171.47 ps
+     - 174.90 ps (35.93 ps)
+     - 177.01 ps (71.86 ps)
+     - 0.050 ps below it, 0.037 ps above it
+   * - ``cfg_clk``, SS
+     - 352.24 ps
+     - 358.66 ps (22.77 ps)
+     - 363.36 ps (45.54 ps)
+     - 0.19 ps below it, 0.15 ps above it
+   * - ``cfg_clk``, FF
+     - 202.74 ps
+     - 205.25 ps (9.99 ps)
+     - 206.96 ps (19.98 ps)
+     - 0.17 ps below it, 0.11 ps above it
+
+A top that drives ``core_clk`` at SS with a 40.26 ps edge, for example, reaches the block's registers about 11.5 ps earlier than the model assumes (280.16 against 291.61 ps).
+The change is not linear, so a top reads its own edge from the table and not from the rate alone.
 
 Sources and open points
 =======================
@@ -775,11 +834,12 @@ Its mean arrivals, reference registers, slacks between the domains and reset sla
 The latch's pulse width was not compared, because sign-off reports the worst pin only (+500.3 ps at SS, at a flop).
 Port slacks, the spread of the port registers, the recovery and shift slacks, IR drop and power are sign-off's own, read from ``build/signoff/full`` of run10 (``report.json`` and the timing tables of func at SS and FF) with ``scripts/signoff_figures.py``.
 The late arrivals of the last clock row and the skews below it are those of the block's own clock check in run10, whose late arrivals the script reads alike, and the figures of the Views section are those of ``make views-check`` on the views described there.
+The assumed clock edges and the arrivals against them were written by the liberty sessions of ``make views`` with commit 0ce1c97 (its log and ``check/clock_entry_SS.txt``, ``_FF`` alike), and the 6.4 ps that the undriven ``core_clk`` port adds at SS was read once in a separate OpenSTA session on ``6_final.odb`` and ``6_final.spef`` of run10.
 
 Not measured:
 
 * Any top reading the views. The views of run10 were built and checked against the block, not against a top, and no top has read the late and early files as a pair.
-* The clock's entry into the timing model. Its clock arcs start from an ideal edge at ``core_clk`` and ``cfg_clk``, so behind a driver as weak as the constraints' the model's clock is early, by about 13 ps at SS, and the views of commit fd3b4fa fail the check at SS. The error shrinks with the slew of the top's clock at the pin, which was not measured.
+* The timing model at clock edges other than the assumed ones. The arrivals against the edge were read on the block only, since the model's arcs do not depend on the edge, and the 6.4 ps that the undriven ``core_clk`` port adds at SS was measured on the reference register's path alone.
 * The clock-to-output tables between the measured loads, and above 92.16 fF, where the timer extrapolates.
 * Any top-level layout. The spacing between copies is a derivation, and no DRC has been run across abutted copies or channels.
 * The drop with the top's grid, and current density (sign-off does not judge it).

@@ -437,3 +437,95 @@ commit fd3b4fa are therefore not views to hand off, and ``make signoff`` fails i
 clock arcs carry the slew at the pin. Not checked: the model's error for a top whose clock reaches ``core_clk``
 with a sharper edge than the constraints' driver gives, and the first stage of ``cfg_clk`` at SS, whose share of
 the axi outputs' +11.63 ps was not separated.
+
+Clock entry
+-----------
+
+``write_timing_model`` writes the setup, hold and clock-tree arcs as scalars and indexes the clock-to-output
+tables by the output's load alone, so no arc of the model depends on the slew at an input pin. The slew that
+the wrapper's ``BUFx2_ASAP7_75t_R`` gives at ``core_clk`` changes nothing in the model, and its arcs hold the
+edge that the port had in the liberty session. The command sets aside the port delays, loads, derates and clock
+insertion while it works, but it keeps the ports' drive. Up to commit fd3b4fa the session read the constraints
+with ``ROP_VIEWS=1``, which leaves every input undriven, so the model started from ideal edges.
+
+Commit 0ce1c97 reads the func constraints in the liberty session as signed off, drivers and loads included,
+measures the slew at every input port, and replaces each driver by an input transition of that slew (rise and
+fall, min and max). OpenSTA has no command that removes a driving cell, and a driving cell overrides
+``set_input_transition``, so the cell is cleared with ``sta::set_drive_cell_cmd``, the call under
+``set_driving_cell``, and every edge is read back before the model is written. The session logs the clock
+ports' edges::
+
+   clock edge core_clk: rise min 152.46, rise max 161.04, fall min 112.45, fall max 119.15 ps
+   clock edge cfg_clk: rise min 43.81, rise max 45.54, fall min 34.02, fall max 35.25 ps
+
+A first try gave the edge to ``core_clk`` and ``cfg_clk`` alone. SS then failed at the inputs (quad in setup
++11.36 ps, scan/test in +10.23 ps), because the ideal edge at the data inputs had been optimistic by about as
+much as the ideal clock edge was pessimistic there. Every input therefore takes its own driver's edge.
+
+A second try kept the clock ports driven and took the driver's delay out of the clock arcs in
+``scripts/derate_model.py``. It was given up after one SS session: ``write_timing_model`` sets the ports' loads
+aside, so the clock driver saw 16.01 fF instead of the block's 20.01 fF while the model was written, and the
+driver's delay is not the arrival at the port's own vertex, which read 0 ps.
+
+What remains is OpenSTA's timing of the wire behind an undriven port. Measured once in a separate SS session,
+without derates, the driver takes 67.37 ps to the port and the reference register is reached 285.22 ps after
+the pin. From the undriven port at 161.04 ps it is reached at 291.61 ps, because the wire then takes 5.49 ps to
+``delaybuf_1_core_clk/A`` (0 ps behind the driver) and degrades the edge to 178.44 ps (162.13 ps behind the
+driver). From an ideal edge it was 272.56 ps. The model's ``core_clk`` is therefore 6.4 ps late at SS, which is
+the +7.98 ps at the inputs in setup and the +7.99 ps at the outputs in hold below.
+
+``make views`` ran on the release 1.1 layout (run10's ``build/flow`` linked into an empty ``build`` folder)
+with commit 0ce1c97 in 8.9 minutes and passed at both corners. All 959 ports loaded the wrapper as in the
+block, and the clock pins are those of commit fd3b4fa. Model less block in ps, setup then hold:
+
+===================  ==================  ==================  ==================  ==================
+ports                SS, fd3b4fa         SS, 0ce1c97         FF, fd3b4fa         FF, 0ce1c97
+===================  ==================  ==================  ==================  ==================
+quad in              +1.38, +6.07        +7.98, -5.11        +5.02, -3.52        +5.92, -5.41
+quad out             +14.50, -9.89       -5.50, +7.99        +0.20, +0.63        -5.62, +5.95
+fill/evict in        +2.27, +5.94        +7.91, -5.09        +5.31, -3.60        +5.75, -5.40
+fill/evict out       +14.49, -9.90       -5.51, +7.99        +0.21, +0.63        -5.61, +5.94
+axi in               +1.64, +3.05        +0.80, +0.38        +1.22, +0.57        +0.28, +0.19
+axi out              +11.63, -9.52       -0.05, +0.82        +4.34, -3.61        -0.08, +0.34
+scan/test in         +1.29, +3.78        +7.98, -3.01        +4.93, -3.74        +5.89, -3.71
+scan/test out        +12.29, -9.59       -3.72, +0.75        -0.01, -3.61        -4.08, +0.34
+resets in            -1.22               +0.35               +0.02               +0.20
+``core_clk`` pin     16.01 fF            16.01 fF            16.92 fF            16.92 fF
+``cfg_clk`` pin      1.47 fF             1.47 fF             1.62 fF             1.62 fF
+most optimistic      +14.50 (FAIL)       +7.99 (PASS)        +5.31 (PASS)        +5.95 (PASS)
+===================  ==================  ==================  ==================  ==================
+
+The ``axi`` groups, whose clock ``cfg_clk`` has a short wire at its port, are now within 0.82 ps. At FF the
+model leaves the scan and test inputs +1.34 ps of hold where the block has +5.05 ps. The clock-to-output tables
+of ``write_timing_model`` stand 0.15 to 5.31 ps below the block's latest arrival at SS and 0.15 to 6.75 ps at
+FF, as before.
+
+The session also reads the reference register's arrival without derates at other rising edges at
+``core_clk`` and ``cfg_clk`` (``check/clock_entry_SS.txt``, ``_FF`` alike), each from the undriven port:
+
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+``core_clk`` at SS, edge     0 ps        40.26 ps    80.52 ps    120.78 ps   161.04 ps   201.30 ps
+reference register           272.56 ps   280.16 ps   284.95 ps   288.61 ps   291.61 ps   293.84 ps
+``core_clk`` at FF, edge     0 ps        17.97 ps    35.93 ps    53.90 ps    71.86 ps    89.83 ps
+reference register           171.47 ps   173.54 ps   174.90 ps   176.12 ps   177.01 ps   177.68 ps
+``cfg_clk`` at SS, edge      0 ps        11.38 ps    22.77 ps    34.15 ps    45.54 ps    56.92 ps
+reference register           352.24 ps   355.50 ps   358.66 ps   361.25 ps   363.36 ps   365.04 ps
+``cfg_clk`` at FF, edge      0 ps        5.00 ps     9.99 ps     14.99 ps    19.98 ps    24.98 ps
+reference register           202.74 ps   204.02 ps   205.25 ps   206.12 ps   206.96 ps   207.50 ps
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Failing input
+~~~~~~~~~~~~~
+
+The model of commit fd3b4fa, kept from its run, failed the unchanged check at SS (``make views-timing-SS`` with
+``VIEW_LATE`` and ``VIEW_EARLY`` naming its two files), with exit 2 from make::
+
+   FAIL  SS quad out       setup +349.39 block, +363.89 model, difference +14.50; hold +135.23 block, +125.33 model, difference -9.89 (tolerance 10 ps)
+   FAIL  SS axi out        setup +1022.67 block, +1034.30 model, difference +11.63; hold +96.52 block, +87.00 model, difference -9.52 (tolerance 10 ps)
+   views-check SS: FAIL, 4 of 9 groups optimistic beyond 10 ps; the model reads at most 14.50 ps more slack than the block (quad out setup)
+
+Not checked: a model written with ``ROP_VIEWS=1`` by the new code (it should equal that of commit fd3b4fa, but
+was not run), a top reading the views, and the model's error for edges other than the constraints' driver,
+which the table above gives for the block alone. The 6.4 ps of the undriven port was measured at SS only, on
+the reference register's path. Whether a driven clock port with the loads kept through a
+``write_timing_model`` run can be made to work was not pursued further.
