@@ -251,6 +251,9 @@ set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $new_names]
 unset_dont_touch $new_nets
+# Only placement estimates the new wires here, and a trial's extraction put one new net of 32 loads 0.9% over
+# its capacitance limit at FF, so the new nets are repaired with 20% margin on capacitance.
+repair_design -cap_margin 20 -slew_margin $::env(SLEW_MARGIN)
 if {[llength [find_timing_paths -path_delay max -to $data_pins -slack_max $::env(SETUP_SLACK_MARGIN)]]} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal
 }

@@ -91,3 +91,27 @@ whole design setup, SS              +20.33       +1.20        +44.07 (placement,
 The first trial's detailed routing took 21 min 41 s of the ECO's 31 min, with 1,966 violations after the first
 pass, 179 after the second and none at the end. The router starts from the existing wires, so most nets keep them, but it still
 passes over the whole die.
+
+Model, bench and lane test
+--------------------------
+
+The reference model (``eco/minmax/model.patch``, with the exact reference ``model/exact.py`` and 1,252 more
+directed vectors), the bench (``bench.patch``) and the lane test (``units.patch``, 2,240 directed and 2,400
+random Min and Max jobs, ``fma_vectors.hex`` regenerated) were each run once against both RTL versions.
+
+=============================================  ==============================  ============================
+run                                            sign-off bench (12 runs)        lane test
+=============================================  ==============================  ============================
+release 1.2 bench and model, patched RTL       16 of 16 items, 12 BENCH PASS   24,224 passed, 0 failed
+release 1.1 bench and model, patched RTL       FAIL, 10 runs fail              19,442 passed, 142 failed
+release 1.2 bench and model, release 1.1 RTL   FAIL, 10 runs fail              21,757 passed, 2,467 failed
+=============================================  ==============================  ============================
+
+The two failing bench runs pass only ``workload`` and ``protocol``. The first failure of the release 1.1 bench
+is ``random,seed=1``, ``ERROR cycle 4488: evict word 191``, and of the release 1.2 bench on release 1.1's RTL
+``special``, ``ERROR cycle 3869: evict word 22: data 0x0...0, expected 0x000000003f0000000000000000000000``.
+The model's arithmetic check on the patched copy gave 15,436 passed, and release 1.1's package against the new
+reference 701 failed. ``signoff run signoff/rop_slice_minmax.toml --only lock,design,bench,coverage,mutants``
+on the patched copy passed: 100% of lines (1,133) and branches (398), mutants 30 of 30 and 20 of 20 in control.
+The draw put no mutant on the three new terms of ``rop_fma``. Each was inverted by hand and failed the lane
+test (2,467, 625 and 623 jobs), and the sign-off bench was not run on those hand mutants.
