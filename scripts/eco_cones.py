@@ -21,13 +21,13 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC|fakeram)")
 TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 PREFIX = "eco_minmax"
+ISOLATION_BUFFER = "BUFx2_ASAP7_75t_L"
+ISOLATE_ABOVE = 2
 BLOCK = 512
 # bias of each block of patterns: the probability of a 1 is 1 - 2^-n for n > 0 and 2^n for n < 0
 BIASES = (1, 1, 2, 3, 5, -2, -3, -5)
 WIDTH = BLOCK * len(BIASES)
 MASK = (1 << WIDTH) - 1
-# a net is read in place of a new gate only if its signature has this many ones and zeros
-EXERCISED = 64
 
 
 def words(line):
@@ -163,11 +163,6 @@ def pattern_source(seed):
     return patterns
 
 
-def exercised(signature):
-    ones = bin(signature).count("1")
-    return ones >= EXERCISED and WIDTH - ones >= EXERCISED
-
-
 def changed_registers(new, routed, new_values, routed_values):
     # The flow removes registers that nothing reads, so only a cone that reads one fails.
     changed = []
@@ -234,13 +229,38 @@ def main():
             depth[branch] = level
         return depth[chain[0]] if chain else depth[net]
 
+    # Random patterns set each bit apart, so they rarely reach a case such as an exponent of all ones with a
+    # zero fraction, and two functions that differ only there look equal. Nets are therefore matched by
+    # structure alone: a net that buffers and inverters join to a register output or an input port is read
+    # where the routed database has one of the same source and polarity, and every other gate of a new cone is
+    # copied. Ties are copied too.
+    def chain(netlist, net):
+        inverted = 0
+        while True:
+            source = netlist.driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "T":
+                return ("port", source[1], inverted)
+            master = netlist.master[source[0]]
+            if SEQUENTIAL.match(master):
+                return ("register", base_name(source[0]), source[1], inverted)
+            if BUFFER.match(master):
+                net = netlist.pins[source[0]]["A"][0]
+            elif re.match(r"^INV", master):
+                inverted ^= 1
+                net = netlist.pins[source[0]]["A"][0]
+            else:
+                return None
+
     readable = {}
-    for net, value in routed_values.items():
-        if routed.driver.get(net) is None or not exercised(value):
+    for net in routed.driver:
+        key = chain(routed, net)
+        if key is None:
             continue
         rank = (0 if old_reads[net] else 1, -buffer_depth(net), loads[net], net)
-        if value not in readable or rank < readable[value][1]:
-            readable[value] = (net, rank)
+        if key not in readable or rank < readable[key][1]:
+            readable[key] = (net, rank)
 
     # new cones, down to readable nets
     cells = []
@@ -248,17 +268,15 @@ def main():
     made = {}
 
     def source(net):
-        value = new_values[net]
-        if value in readable:
-            return ("db", readable[value][0])
+        key = chain(new, net)
+        if key in readable:
+            return ("db", readable[key][0])
         if net in made:
             return ("new", made[net])
         driver = new.driver.get(net)
         if driver is None or driver[0] == "T" or SEQUENTIAL.match(new.master[driver[0]]):
             sys.exit(f"eco_cones: {net} of the new netlist has no counterpart in the routed database")
         inst, pin = driver
-        if BUFFER.match(new.master[inst]):
-            return source(new.pins[inst]["A"][0])
         name = f"{PREFIX}_{len(cells)}"
         net_name = f"{name}_{pin}"
         cells.append((name, new.master[inst]))
@@ -275,6 +293,26 @@ def main():
     for base in changed:
         kind, target = source(new.pins[new.registers[base]]["D"][0])
         data_pins.append((routed.registers[base], kind, target))
+
+    # isolation buffers
+    # A routed net that the new cones read more than twice gets one buffer for all of them, so that its own
+    # loads and timing change by one buffer input. The new net behind it is free for repair.
+    reads = defaultdict(int)
+    for _, _, kind, target in connections:
+        reads[target] += kind == "db"
+    isolated = {}
+    for net in sorted(net for net, count in reads.items() if count > ISOLATE_ABOVE):
+        name = f"{PREFIX}_{len(cells)}"
+        cells.append((name, ISOLATION_BUFFER))
+        isolated[net] = f"{name}_Y"
+    connections = [(name, pin, "new", isolated[target]) if kind == "db" and target in isolated
+                   else (name, pin, kind, target) for name, pin, kind, target in connections]
+    data_pins = [(register, "new", isolated[target]) if kind == "db" and target in isolated
+                 else (register, kind, target) for register, kind, target in data_pins]
+    for net, buffered in isolated.items():
+        name = buffered[:-2]
+        connections.append((name, "Y", "new", buffered))
+        connections.append((name, "A", "db", net))
 
     # the patched cones again, on patterns of another seed
     check = pattern_source(2)

@@ -18,15 +18,15 @@ start = "build/flow/results/asap7/rop_slice/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells listed are the old special-value cones of the 96 changed registers, which nothing reads after the ECO"
 
-# ECO targets, about twice the estimate made before the run (runs/minmax.rst): 462 cells added, 412 removed,
-# none moved and about 1,450 nets routed again
+# ECO targets, about twice the estimate made before the run (runs/minmax.rst): 1,388 cells added, 619 removed,
+# none moved and about 3,000 nets routed again
 [[goal]]
 figure = "cells_added"
-max = 950
+max = 2800
 
 [[goal]]
 figure = "cells_removed"
-max = 850
+max = 1250
 
 [[goal]]
 figure = "cells_moved"
@@ -34,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2900
+max = 6000
