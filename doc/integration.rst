@@ -13,6 +13,11 @@ The figures here are those of run10, one whole ``make signoff`` in a clean clone
 Every table that holds figures names its run, so that the tables can be brought to a later run one at a time.
 Against run8, whose layout is that of release 1.0, run10 carries the outline of release 1.1 (see Outline), the hold margin at the SRAM inputs, and the pending list without the slew row of run7 (commit a1f6a22).
 
+Release 1.2 is an ECO on run10's database that changes the Min and Max results inside the three lanes (see the run record ``minmax.rst``).
+Its frozen check holds run10's ports, pins, pin order, outline, clock tree and placement, so the tables of pins, outline, supply and clock below stand for release 1.2 as well.
+The figures that the ECO moves are given in the README and the run record: setup +17.36 ps at SS and hold +5.55 ps at FF, 67.07 mW, and views-check within 8.00 ps at SS and 5.95 ps at FF on the views of the ECO's layout.
+A top takes release 1.2's views from ``make views`` at the release commit, which writes them from the ``minmax`` database with the patched reference model.
+
 Run10 signed off, and it is the sign-off of release 1.1.
 ``signoff run --record`` printed::
 

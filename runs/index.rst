@@ -9,7 +9,8 @@ Overflow is the global placer's routing overflow (``GPL-0041``) up to placement 
 after it. DRC is the detailed router's count. For the runs that reached sign-off, WNS and hold are
 sign-off's own.
 The commit is the one the RTL was taken from (a plus sign marks RTL files that were changed in the working tree
-at the time), with the flow files as they were then.
+at the time), with the flow files as they were then. For an ECO it is the commit whose patches were applied,
+and its area is that of the patched copy's synthesis.
 
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 run                        stage reached        WNS ps    TNS ps     hold ps   overflow  DRC  area um2    commit
@@ -38,6 +39,8 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `outline11`_               global route         +11.6     0          met       0         n/a  10,819.4    88524fc
 `run10`_                   clean, one command   +17.7     0          +5.0      0         0    10,819.4    88524fc
 `release-1.1`_             release sign-off     +17.7     0          +5.0      0         0    10,819.4    8e33728
+`minmax-trials`_           ECO trials           n/a       n/a        n/a       n/a       n/a  10,835.3    d3c1661+
+`minmax`_                  ECO, one command     +17.4     0          +5.5      0         0    10,835.3    c3918f5
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -64,5 +67,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _outline11: outline11.rst
 .. _run10: run10.rst
 .. _release-1.1: release11.rst
+.. _minmax-trials: minmax.rst
+.. _minmax: minmax.rst
 
 The hand-off views of the run6 layout and their check are recorded in ``views.rst``.

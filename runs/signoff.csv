@@ -17,3 +17,21 @@ rop_slice,synth_cells,87604
 rop_slice,throughput_of_peak,1
 rop_slice,timed_endpoints,52100
 rop_slice,wire_length_um,572503
+rop_slice-minmax,bench_cycles,18262
+rop_slice-minmax,bench_lanes,3
+rop_slice-minmax,bench_pixels_per_kcycle,375
+rop_slice-minmax,cell_area_um2,12184.5
+rop_slice-minmax,core_area_um2,31370.2
+rop_slice-minmax,die_area_um2,32140.3
+rop_slice-minmax,die_aspect_ratio,1.06304
+rop_slice-minmax,excepted_endpoints,1836
+rop_slice-minmax,exceptions,8
+rop_slice-minmax,hold_slack_ns,0.005548
+rop_slice-minmax,max_delays_ns,11.111
+rop_slice-minmax,period_ns,1.111
+rop_slice-minmax,power_mw,67.0708
+rop_slice-minmax,setup_slack_ns,0.017364
+rop_slice-minmax,synth_cells,87866
+rop_slice-minmax,throughput_of_peak,1
+rop_slice-minmax,timed_endpoints,52100
+rop_slice-minmax,wire_length_um,582686

@@ -82,4 +82,16 @@ foreach {delay side} {max setup min hold} {
     puts "FIGURE ${side}_through_new [worst $delay -through [get_pins -of_objects $new_cells -filter direction==output]]"
   }
 }
+# the dependent-blend loop beside the change: the result register into the destination operand, and the F5
+# select into the result register
+set results [get_pins -quiet {lanes*/fma/res_q*/CLK}]
+set operands [get_pins -quiet {lanes*/operand_a*/D}]
+set selects [get_pins -quiet {lanes*/fma/res_q*/D}]
+if {![llength $results] || ![llength $operands]} {
+  fail "no result register or destination operand pins found"
+}
+foreach {delay side} {max setup min hold} {
+  puts "FIGURE ${side}_forward [worst $delay -from $results -to $operands]"
+  puts "FIGURE ${side}_select [worst $delay -to $selects]"
+}
 report_checks -path_delay [dict get {SS max FF min} $corner] -to $data_pins -format full_clock_expanded

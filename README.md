@@ -6,10 +6,57 @@ loads and writes back the tile through a fill port and an evict port. Blend stat
 AXI4-Lite register port on `cfg_clk`. The slice is one flat ASAP7 block at 900 MHz (`core_clk`, 1.111 ns) at
 SS, and the GPU carries 32 of them.
 
-![routed rop_slice](runs/layout.png)
+![rop_slice with the cells of the minmax ECO marked](runs/minmax.png)
 
 The specification, the interface, the integration notes for the GPU top and the design review table are in
 `doc/`. The run records are in `runs/`, with their table in `runs/index.rst`.
+
+## Release 1.2
+
+Release 1.2 is the commit that its release run ran on, which `runs/minmax.rst` names. It changes the Min and Max blend operations to
+minimumNumber and maximumNumber of IEEE 754-2019: when exactly one of p and d is a NaN, of any kind, the
+result is the other operand bit for bit, and only two NaNs give the canonical NaN. Release 1.1 gave the
+canonical NaN whenever either operand was a NaN. Every other rule is unchanged, and clamp still stores +0 for a
+NaN result (the specification's Blend passes section, with a table of worked cases).
+
+Release 1.1's layout is frozen, so the change is an ECO on its routed database. The RTL, bench, model and lane
+test changes are patches in `eco/minmax/`, which `make minmax-source` applies to a copy in `build/minmax/source`,
+so the checkout still builds release 1.1. `make eco-minmax` synthesises the patched copy with the flow's
+settings, finds the 96 registers whose next state changes (`f1_special_value` of the three lanes), copies their
+new cones into release 1.1's `6_final.odb`, removes the old cones, places the new cells with every other cell
+locked, routes the touched nets and fills, in the flow variant `minmax`. The ECO added 1,388 cells, removed 619
+and moved none, and took 34 minutes against 86 for the base flow from a clean build folder.
+
+`make signoff` ran in a clean clone with an empty build folder (`runs/minmax.rst` gives how): it rebuilt
+release 1.1's database, identical to run10's, ran the ECO, and gave `SIGNOFF PASS rop_slice: 29 passed` and `SIGNOFF PASS rop_slice-minmax: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and every own check passed on the ECO's layout (`9 passed, 0 failed`).
+`signoff run signoff/rop_slice_minmax.toml --release` runs on the release commit with that clone's build folder.
+
+| target | specification | release 1.2 (ECO) | release 1.1 (run10) | source |
+|---|---|---|---|---|
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +17.36 ps | +17.73 ps | sign-off slack |
+| hold at FF | slack at least 0 | +5.55 ps (`scan_in[6]` to a scan input) | +5.05 ps | sign-off slack |
+| ECO cells added, removed, moved | goals 2,800, 1,250, 0 | 1,388, 619, 0 (1,918 nets touched, 2,723 routed again) | n/a | sign-off frozen, goals |
+| frozen ports, pins, pin order, outline, clock tree, placement | 0 changes | 0 changes, the 619 removed cells listed | n/a | sign-off frozen |
+| netlist against its synthesis | proved | 12,632 of 12,632 registers | proved | sign-off equiv |
+| RTL against netlist | proved | 12,799 of 12,813 registers proved, 14 over 20,000 random cycles | 14 on random cycles | sign-off rtl |
+| gate-level simulation | pass | pass, synthesized and final netlist | pass | sign-off gatesim |
+| cells | at most 104,000 | 87,866 synthesized, 80,922 logic | 87,604, 80,674 | sign-off size |
+| throughput | at least 0.99 of peak | 1.00 | 1.00 | sign-off bench, goals |
+| die area and aspect | at most 32,250 um2, 1.2 | 32,140 um2, 1.063 | the same | sign-off goals |
+| IR drop | at most 3% | 1.66% VDD, 2.06% VSS (estimate) | 1.65%, 2.06% | sign-off ir |
+| power at TT, workload | reported | 67.07 mW (estimate) | 66.76 mW | sign-off power |
+| slew | at most 0.32 ns | 0.3109 ns at SS (a new cell), 0.2765 ns at FF | 0.2692, 0.2765 ns | sign-off electrical |
+| wire length | reported | 582,686 um | 572,503 um | sign-off |
+| layout rules | clean | no violation in the 69 windows of the run (30 windows hold new cells, see `runs/minmax.rst`) | clean in 274 windows | sign-off drc |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | the same | sign-off mutants |
+| coverage | 90% lines and branches | 100%, 100% | the same | sign-off coverage |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 47.9 ps, 38.9 ps | 47.5, 38.8 ps | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 399.8 ps, 235.7 ps | 399.3, 235.5 ps | `scripts/check_clock.tcl` |
+| timing models | no port group more optimistic than the block by 10 ps | 8.00 ps at SS, 5.95 ps at FF | 2.80, 5.66 ps (load counted twice) | `make views-check` |
+| own checks | pass | 9 passed, 0 failed | 9 passed | `make signoff` |
+
+The ECO's own goals, set from the estimate before the run, are cells added at most 2,800, removed at most
+1,250, moved 0 and nets routed again at most 6,000 (`signoff/rop_slice_minmax.toml`).
 
 ## Release 1.1
 
@@ -27,6 +74,9 @@ records. On run10's database, `make views` at the release commit wrote the derat
 and `signoff run signoff/rop_slice.toml --release` at the release commit gave `SIGNOFF PASS rop_slice: 29
 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the lock and record checks among them. CI
 (`.ci/run`) passed on a fresh clone of the release commit.
+
+Release 1.1 is rebuilt by `make signoff` in a clean clone of commit 8e33728 with an empty build folder. At later
+commits `make eco` rebuilds the same database, which release 1.2 starts from.
 
 The figures below are those of run10, and the release run read the same.
 
@@ -72,9 +122,17 @@ the locked one, so a release run of it now would fail the lock item. That was no
 
 `LANES` is 3, the count whose first synthesis came nearest the planned size (91,859 cells, against 92,059 at
 4 and 148,445 at 5, `runs/synthesis.rst`). The RTL is frozen as of commit 768a917 with the three timing changes
-to `rop_issue` that followed, and the outline of release 1.1 is frozen as of commit 88524fc.
+to `rop_issue` that followed, and the outline of release 1.1 is frozen as of commit 88524fc. The layout of
+release 1.1 is frozen, and changes come as ECOs with their patches in `eco/`.
 
 Closed:
+
+- Release 1.2, the minmax ECO: both configurations signed off, every own check passed on the ECO's layout, the
+  frozen check and the ECO's goals passed (`runs/minmax.rst`). The patched bench fails on release 1.1's RTL and
+  release 1.1's bench on the patched RTL, each run once. The design review's rows R18 to R32 cover the cases of
+  the new rule, and the faults they found (the model and lane vectors, hold on the new cones) are mended.
+- Timing models count every port's load once and carry the edge that the constraints' driver gives at each
+  input, so a top that puts its own load on `core_clk` counts it once (`doc/integration.rst`, `runs/views.rst`).
 
 - Release 1.1 at 32,140 um2, within the limit of 32,250 um2: run10 from a clean clone of commit 88524fc gave
   `SIGNOFF PASS` and every own check passed (`runs/run10.rst`). The outline was judged at placement (+107.25
@@ -109,10 +167,15 @@ Open:
   from `core_clk`'s at SS against 30 ps, because its last delay stage overshot.
 - The deck of the sign-off command runs on 69 of the 342 windows a draw. Twenty draws on the release layout
   reached 274 windows, all clean, and the 68 never drawn lie mostly over the SRAMs (`runs/release11.rst`).
-- The timing models were checked against the block, not read by a top. Their `core_clk` pin load is counted
-  twice by the model and the check's wrapper, and the output tables were not checked between the measured
-  loads or above 92.16 fF (`runs/views.rst`). The written `shift` constraints count from other registers than
+- The timing models were checked against the block, not read by a top. They assume the constraints' driver
+  edge at every input (161 ps at `core_clk` at SS), and read `core_clk` about 6 ps late against the block; a top
+  with a sharper edge must allow for the table in the integration notes. The output tables were not checked
+  between the measured loads or above 92.16 fF (`runs/views.rst`). The comment on `ROP_VIEWS` in the func
+  constraints still describes the release 1.1 models, because the constraints are frozen. The written `shift` constraints count from other registers than
   sign-off's, because OpenSTA with the kit's clock-gate model leaves the gated registers unclocked in shift.
+- Release 1.2: the windows of the rule deck that hold new cells and were never drawn, the worst slew at SS on
+  a new cell 3% inside its limit, the model and lane vectors changed from one reading of the rule, the new
+  cases run at `LANES` 3 only, and the other open points of `runs/minmax.rst`.
 - Bench weaknesses are listed in `tb/pending`: a lane clock gate held open in idle cycles changes nothing a port
   shows (a survivor of an earlier mutant draw), a pixel held too long is seen only where the hold backs up to a
   port, and two RTL assertions can fire before reset from a random start.
@@ -131,7 +194,8 @@ Open:
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
 | `flow/` | the flow configuration and its hook scripts, by stage |
 | `scripts/` | the project's own checks and reports of the placed and routed design |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations (`rop_slice`, `rop_slice-minmax` and their common part) and the specification's limits |
+| `eco/` | the patches of each ECO to the frozen sources (`eco/minmax`) |
 
 ## Tools
 
@@ -142,8 +206,10 @@ The project needs the `signoff` command, which is its sign-off, and OpenROAD wit
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off of the lock, design, bench, coverage and mutants, the model's arithmetic check, the four-state simulation and the Murphi models, beside the flow through placement, the early sign-off run and the floorplan check |
-| `make signoff` | the flow from RTL to GDS, then the whole `signoff run`, the scan shift simulation, the four-state simulation and the own layout, clock, floorplan and connection checks, and `make views` |
+| `make ci` | the test command that CI runs: sign-off of the lock, design, bench, coverage and mutants, the model's arithmetic check, the four-state simulation and the Murphi models, the lock, design and bench of release 1.2 with its arithmetic check and lane test on the patched copy, beside the flow through placement, the early sign-off run and the floorplan check |
+| `make signoff` | release 1.1's flow from RTL to GDS, the minmax ECO on its database, `signoff run` of both configurations side by side, then on the ECO's layout the scan shift simulation, the four-state simulation of the patched RTL, the own layout, clock, floorplan and connection checks, and `make views` |
+| `make eco-minmax` | the ECO alone: `make minmax-source` (the patched copy in `build/minmax/source`), its synthesis, `scripts/eco_cones.py` and `flow/minmax_eco.tcl` on release 1.1's routed database, then the final report and GDS of the flow variant `minmax` |
+| `make sign-lock-minmax`, `make arith-minmax`, `make fma-minmax` | the lock, design and bench of `rop_slice-minmax`, the model's arithmetic check and the lane test, on the patched copy |
 | `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF abstract, netlist, parasitics, and at SS and FF the late and early Liberty models and the resolved `func` and `shift` constraints, with the reference model's sources), then `make views-check`, which holds the abstract to the ports and pin sides and times the Liberty models against the signed-off block with its derates (`runs/views.rst`) |
 | `make model` | the Murphi models |
 | `make units`, `make fma` | the unit benches |
