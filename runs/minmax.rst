@@ -32,6 +32,10 @@ nets (all others are ``dont_touch``): capacitance and slew with 20% margin on ca
 where a changed path is within the flow's margins (10 ps setup, 14 ps hold). The touched nets lose their
 wires, the global router routes them incrementally, the detailed router follows, and the fill is placed again.
 
+The rows R18 to R32 of the design review were worked on the ECO plan and the drafted RTL patch before any
+layout run of the ECO. Two of them changed the work: R30 (the model and lane vectors were missing from the
+patches) and R32 (hold on the new cones), and R29 added the clamp case to the specification.
+
 Estimate
 --------
 
@@ -231,6 +235,25 @@ The sign-off deck ran on 69 of the 342 windows of 10 um, with no violation of a 
 cells lie in 30 windows, of which the run drew 7 (``scripts/drc_windows.py --cells``, with the list
 ``minmax_added.txt`` that the ECO writes). More draws with ``--seed`` followed on the same layout, as the
 table below gives.
+
+=====================  ====================  ===============================
+draws                  distinct windows      windows with new cells drawn
+=====================  ====================  ===============================
+run (default seed)     69                    7 of 30
+seeds 2 and 3          154                   20 of 30
+seeds 2 to 9           246                   26 of 30
+=====================  ====================  ===============================
+
+Every draw passed (``drc 3 of 3 items passed``). Four windows that hold new cells were never drawn: column 10
+row 11 (4 cells), column 13 row 13 (2), column 15 row 10 (4) and column 17 row 7 (3), 13 of the 1,388 cells.
+
+Release run
+-----------
+
+At commit 2d4116b, with the clone's build folder, ``signoff run signoff/rop_slice_minmax.toml --release`` gave
+``SIGNOFF PASS rop_slice-minmax: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the record check
+among them (``record 20 of 20 items passed``), in 33 minutes. CI (``.ci/run`` on a fresh clone of 2d4116b with
+no HOME) passed in 29.1 minutes.
 
 Open points
 -----------

@@ -13,7 +13,7 @@ The specification, the interface, the integration notes for the GPU top and the 
 
 ## Release 1.2
 
-Release 1.2 is the commit that its release run ran on, which `runs/minmax.rst` names. It changes the Min and Max blend operations to
+Release 1.2 is commit 2d4116b (`runs/minmax.rst`), the one that its release run ran on. It changes the Min and Max blend operations to
 minimumNumber and maximumNumber of IEEE 754-2019: when exactly one of p and d is a NaN, of any kind, the
 result is the other operand bit for bit, and only two NaNs give the canonical NaN. Release 1.1 gave the
 canonical NaN whenever either operand was a NaN. Every other rule is unchanged, and clamp still stores +0 for a
@@ -29,7 +29,10 @@ and moved none, and took 34 minutes against 86 for the base flow from a clean bu
 
 `make signoff` ran in a clean clone with an empty build folder (`runs/minmax.rst` gives how): it rebuilt
 release 1.1's database, identical to run10's, ran the ECO, and gave `SIGNOFF PASS rop_slice: 29 passed` and `SIGNOFF PASS rop_slice-minmax: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, and every own check passed on the ECO's layout (`9 passed, 0 failed`).
-`signoff run signoff/rop_slice_minmax.toml --release` runs on the release commit with that clone's build folder.
+At commit 2d4116b, `signoff run signoff/rop_slice_minmax.toml --release` with that clone's build folder gave
+`SIGNOFF PASS rop_slice-minmax: 30 passed`, the lock and record checks among them, and CI passed on a fresh
+clone (29.1 minutes). Release 1.2 is rebuilt by `make signoff` in a clean clone of commit 2d4116b with an empty
+build folder, then `signoff run signoff/rop_slice_minmax.toml --release`. The figures below are those of that run.
 
 | target | specification | release 1.2 (ECO) | release 1.1 (run10) | source |
 |---|---|---|---|---|
@@ -47,7 +50,7 @@ release 1.1's database, identical to run10's, ran the ECO, and gave `SIGNOFF PAS
 | power at TT, workload | reported | 67.07 mW (estimate) | 66.76 mW | sign-off power |
 | slew | at most 0.32 ns | 0.3109 ns at SS (a new cell), 0.2765 ns at FF | 0.2692, 0.2765 ns | sign-off electrical |
 | wire length | reported | 582,686 um | 572,503 um | sign-off |
-| layout rules | clean | no violation in the 69 windows of the run (30 windows hold new cells, see `runs/minmax.rst`) | clean in 274 windows | sign-off drc |
+| layout rules | clean | no violation in the 69 windows of the run, nor in 246 over nine draws; 26 of the 30 windows with new cells drawn | clean in 274 windows | sign-off drc |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | the same | sign-off mutants |
 | coverage | 90% lines and branches | 100%, 100% | the same | sign-off coverage |
 | `core_clk` skew | 60 ps SS, 40 ps FF | 47.9 ps, 38.9 ps | 47.5, 38.8 ps | `scripts/check_clock.tcl` |
@@ -162,18 +165,21 @@ Closed:
 
 Open:
 
-- Hold at FF is met by 5.05 ps on a scan input path (`scan_in[6]`), and every SRAM hold figure is an estimate.
-- The latest `core_clk` sink at SS is 0.7 ps inside its 400 ps target, and the `cfg_clk` tree's middle is 27.1 ps
-  from `core_clk`'s at SS against 30 ps, because its last delay stage overshot.
+- Hold at FF is met by 5.55 ps in release 1.2 (5.05 ps in release 1.1) on a scan input path (`scan_in[6]`), and
+  every SRAM hold figure is an estimate.
+- The latest `core_clk` sink at SS is 0.2 ps inside its 400 ps target in release 1.2 (0.7 ps in release 1.1),
+  and the `cfg_clk` tree's middle is 26.9 ps from `core_clk`'s at SS against 30 ps, because its last delay stage
+  overshot.
 - The deck of the sign-off command runs on 69 of the 342 windows a draw. Twenty draws on the release layout
   reached 274 windows, all clean, and the 68 never drawn lie mostly over the SRAMs (`runs/release11.rst`).
 - The timing models were checked against the block, not read by a top. They assume the constraints' driver
   edge at every input (161 ps at `core_clk` at SS), and read `core_clk` about 6 ps late against the block; a top
   with a sharper edge must allow for the table in the integration notes. The output tables were not checked
   between the measured loads or above 92.16 fF (`runs/views.rst`). The comment on `ROP_VIEWS` in the func
-  constraints still describes the release 1.1 models, because the constraints are frozen. The written `shift` constraints count from other registers than
-  sign-off's, because OpenSTA with the kit's clock-gate model leaves the gated registers unclocked in shift.
-- Release 1.2: the windows of the rule deck that hold new cells and were never drawn, the worst slew at SS on
+  constraints still describes the release 1.1 models, because the constraints are frozen. The written `shift`
+  constraints count from other registers than sign-off's, because OpenSTA with the kit's clock-gate model leaves
+  the gated registers unclocked in shift.
+- Release 1.2: four windows of the rule deck that hold 13 new cells were never drawn in nine draws, the worst slew at SS on
   a new cell 3% inside its limit, the model and lane vectors changed from one reading of the rule, the new
   cases run at `LANES` 3 only, and the other open points of `runs/minmax.rst`.
 - Bench weaknesses are listed in `tb/pending`: a lane clock gate held open in idle cycles changes nothing a port
