@@ -19,7 +19,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: all eco-power power-run signoff-run-power signoff-checks minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax sign-lock-power arith-minmax fma-minmax ci ci-place-global ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
+.PHONY: all eco-spare spare-run eco-power power-run signoff-run-power signoff-checks minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax sign-lock-power arith-minmax fma-minmax ci ci-place-global ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
 	layout-check clock-check-slow clock-check-fast floorplan-check-final connections-check signoff-early floorplan-check sign-lock sign-coverage sign-mutants arith xprop model units fma clean-flow \
 	views view-abstract view-liberty-SS view-liberty-FF view-sdc-func-SS view-sdc-func-FF view-sdc-shift-SS view-sdc-shift-FF \
 	views-check views-abstract-check views-timing-SS views-timing-FF
@@ -150,6 +150,30 @@ power-run:
 	$(ORFS) FLOW_VARIANT=$(POWER_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/power_eco.tcl RUN_LOG_NAME_STEM=6_0_power run
 	@grep -q "FLW-0699" $(POWER_LOG) || { echo "eco-power: the script did not finish, see $(POWER_LOG)"; exit 1; }
 	$(ORFS) FLOW_VARIANT=$(POWER_VARIANT) do-6_report do-gds
+
+# release 1.4: spare cells as an ECO on release 1.3's routed database
+# flow/spare_eco.tcl places the spare clusters in the free rows of their squares, ties their inputs, routes the
+# tie nets and fills again. A trial runs in a variant of its own (SPARE_VARIANT=name), and ROP_ECO_STOP=placement
+# ends it before routing.
+SPARE_VARIANT ?= spare
+SPARE_RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/$(SPARE_VARIANT)
+SPARE_LOGS := $(FLOW_WORK)/logs/asap7/rop_slice/$(SPARE_VARIANT)
+SPARE_LOG := $(SPARE_LOGS)/6_0_spare.log
+
+eco-spare: eco-power
+	$(MAKE) --no-print-directory spare-run
+
+spare-run:
+	mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS)
+	cp $(POWER_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_0_start.odb
+	cp $(POWER_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_0_start.sdc
+	cp $(POWER_RESULTS)/6_final.spef $(SPARE_RESULTS)/6_0_start.spef
+	cp $(POWER_RESULTS)/scan_chains.txt $(SPARE_RESULTS)/
+	rm -f $(SPARE_LOG)
+	$(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=6_0_spare run
+	@if [ "$(ROP_ECO_STOP)" = placement ]; then grep -q "FLW-0810" $(SPARE_LOG) || { echo "eco-spare: the trial did not finish, see $(SPARE_LOG)"; exit 1; }; \
+	  else grep -q "FLW-0899" $(SPARE_LOG) || { echo "eco-spare: the script did not finish, see $(SPARE_LOG)"; exit 1; }; fi
+	@if [ "$(ROP_ECO_STOP)" != placement ]; then $(ORFS) FLOW_VARIANT=$(SPARE_VARIANT) do-6_report do-gds; fi
 
 # sign-off of the layout
 # The command judges release 1.1's database and both ECOs' side by side, then the project's own checks judge

@@ -961,6 +961,167 @@ The skew target is half of the 0.12 ns that the cycle budgets leave each stage f
 An insertion delay of 400 ps carries a 5% derate on each side of a path only where launch and capture branches part, which keeps the derate's share of a stage within about 0.04 ns.
 The difference between the trees is the skew of every path between the two domains, so it is held to half the skew target.
 
+Spare cells
+===========
+
+From release 1.4 the base layers hold spare cells, so that a later change of function can be made in metal alone.
+The spares are placed by an ECO on the routed database of release 1.3, between the cells already there, and take the place of fill and decap.
+They are not part of the planned size, and no existing cell is moved, resized or removed for them.
+Every spare and every tie cell that holds a spare's inputs has an instance name that begins with ``spare_``.
+
+Fixes
+-----
+
+The spares are sized for four fixes that a block like this one is likely to need.
+Each is worked below to the cells that it takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Fix
+     - Cells
+     - Where
+   * - New revision byte of ID
+     - ``ID_VALUE`` is a constant, so synthesis folds its bits into the read data of ``axi_rdata``, and each 1 bit is a term of the read select ``read_word == WORD_ID``. A bit that goes from 0 to 1 is ORed with the select ahead of its ``axi_rdata`` flop (one AO21 with both A inputs on the select). A bit that goes from 1 to 0 is ANDed with the inverted select (one INV for the byte and one NOR2 or AOI21 a bit). Where synthesis has left no net that carries the select alone, it is decoded again from the ten zero bits of ``axi_araddr[11:2]`` by two NOR3, three NOR2 and two NAND2. Eight bits at most take 8 two-input gates, 1 INV and up to 7 decode gates, 16 cells.
+     - Register block
+   * - Changed decode of one factor or operation code
+     - The quad's slot is selected in the intake before any code is decoded, so one copy of the change serves all four slots. The old code is remapped to the new one at the inputs of the factor stage's x1 to x2 code registers (``mid_color_src`` and the others): a match of the 3-bit old code (one NAND3 or NOR3 and up to two INV), and one AO21 or OA21 for each bit in which the two codes differ. A factor code is held in four fields (source and destination, color and alpha) and an operation code in two, so the worst case is 4 x (1 + 2 + 3) = 24 cells.
+     - Factor stage
+   * - Sticky STATUS bit
+     - A new bit with its own flop on ``core_clk``, set by a core event and cleared by the CLEAR command and the core logic reset, like QUAD_DROPPED in ``rop_tile``. The flop is a spare SDFHx1, which has only QN and no reset, so the next state !(clear or reset) and (set or q) is built as AOI21(QN, !set, clear), an INV and a NOR2 with the reset: 2 INV, 1 AOI21, 1 NOR2 and the flop. The flop's CLK joins the ``core_clk`` leaf net of the flop that sets it, so that the path between them has a common leaf. The bit reaches the STATUS read mux through one AO21 in the register block, with spare BUFx2 on the way as repeaters (one for each cluster it passes, about every 22 um), as the existing QUAD_DROPPED wire is buffered.
+     - Next to the set signal, and the register block
+   * - One gate in a lane's dependent-blend loop
+     - One gate added on a net between F1 and F5 or at O2 of one lane, such as a qualifying term on a forward select or a special-value flag: one NAND2, NOR2, AOI21, OAI21 or INV, in SLVT, within the short reach given below.
+     - Lanes
+
+Mix
+---
+
+A logic cluster holds one set of the kinds that the four fixes use, in the masters and threshold voltage that the design itself uses most.
+Flops and most logic of the design are LVT, so the logic cluster is LVT, and its flop is the design's own SDFHx1.
+The design builds its multiplexers from AO22 and AO222 cells, so the spare multiplexer is an AO22 with an inverter.
+None of the four fixes gates a clock, so there is no spare clock gate.
+A fix that adds a register with an enable uses an AO22 as its hold multiplexer instead.
+Lane squares also hold fast sets, of SLVT cells only, for the loop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Logic cluster
+     - Fast set
+   * - Inverter
+     - INVx1
+     - 2 (LVT)
+     - 1 (SLVT)
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 1 each (LVT)
+     - 1 each (SLVT)
+   * - NAND3, NOR3
+     - NAND3x1, NOR3x1
+     - 1 each (LVT)
+     -
+   * - AND-OR and OR-AND, inverting
+     - AOI21x1, OAI21x1
+     - 1 each (LVT)
+     - 1 each (SLVT)
+   * - AND-OR and OR-AND
+     - AO21x1, OA21x2, AOI22x1
+     - 1 each (LVT)
+     -
+   * - Multiplexer
+     - AO22x1
+     - 1 (LVT)
+     -
+   * - XOR
+     - XOR2x1
+     - 1 (LVT)
+     -
+   * - Buffer
+     - BUFx2
+     - 1 (LVT)
+     -
+   * - Scan flop
+     - SDFHx1
+     - 1 (LVT)
+     -
+   * - Tie
+     - TIELOx1
+     - 1 (LVT)
+     - 1 (LVT)
+   * - Total
+     -
+     - 16 cells, 7.99 um of row
+     - 6 cells, 1.84 um of row
+
+Clusters
+--------
+
+The core is divided into a grid of 8 x 8 squares, each 22.835 um wide and 21.465 um high.
+Each square that holds a logic cell of release 1.3 gets one logic cluster, placed in the free rows nearest the centre of the square and within the square.
+Each square whose logic cells are mostly lane cells also gets a fast set in each of its quarters that holds 20 or more lane cells, nearest the centre of that quarter.
+Logic cells here are all cells but buffers, ties, taps, fill, decap and the cells of the clock trees.
+
+Each square takes its region from the unit that holds most of its logic cells in release 1.3.
+With the layout of release 1.3 that gives 63 logic clusters and 52 fast sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Squares with a logic cluster
+   * - Lanes
+     - 17
+   * - Factor stage and operand network
+     - 7
+   * - Issue and intake
+     - 27
+   * - Bank interfaces, fill and evict
+     - 8
+   * - Register block on ``cfg_clk``
+     - 4
+
+The 63 clusters hold 945 spares and the 52 fast sets 260, with 115 ties.
+The 1,205 spares are 1.5% of the 80,967 logic cells of release 1.3, above the usual 1% because of the fast sets, which take a fifth of them for the loop alone.
+They cover 162 um2, 0.67% of the free area, which fill and decap give up.
+
+The lanes are not where the floorplan's regions first put them, because the placer spread them along the east half and into the gap between the north bank pairs, and the grid follows the placement rather than the plan.
+Each logic cluster holds nine gates that can serve as a two-input gate (NAND2, NOR2, AOI21, OAI21, AO21, OA21, AOI22, AO22 and XOR2), two three-input gates and two inverters.
+The register block's four squares hold 36 two-input, 8 three-input gates and 8 inverters within reach of ``axi_rdata``, against the 16 cells of the ID fix.
+The factor stage and operand network's seven squares hold 63 two-input gates, 14 three-input gates and 14 inverters, against the 24 cells of the decode fix.
+Every cluster holds a flop, so the sticky bit can sit next to any set signal.
+
+Reach
+-----
+
+The reach is the longest Manhattan distance from a logic cell to the nearest cluster, measured to the middle of the cluster's spares and widened by the distance from there to its farthest spare, so that it holds for every kind in the cluster.
+A logic cell is at most 22.1 um from the centre of its square, and a cluster spreads over a few um of rows near the centre, or lies off it where the rows there are full, so the logic clusters reach every logic cell within 26 um.
+A fast set reaches every lane cell of its square within 13 um, half of that.
+The floorplan check measures both on the layout.
+
+At SS a spare on a net costs its own delay and the wire to it and back.
+From the kit's SS Liberty, a NAND2x1 in SLVT takes 14 ps rising and 7 ps falling into 0.72 fF, and about 4 ps more for each fF of load, and the extraction gives about 0.17 fF a um of wire.
+A gate added at a reach of r um therefore costs about 14 + 1.4 x r ps on its path, 32 ps at the fast sets' 13 um and 50 ps at the logic clusters' 26 um.
+In release 1.3 every stage register of the lanes but F1 has 65 ps or more of setup slack at SS (f2 65 ps, ``res_q`` 198 ps, the operand registers 318 ps), so a loop fix from a fast set fits there.
+The F1 registers start at 10.7 ps, and 14 of the 525 have less than 32 ps, so a fix on a path into one of those needs a path that has the slack.
+The ID, decode and sticky-bit fixes end at registers with a full ``cfg_clk`` cycle or are far from the worst paths, so the logic clusters' reach serves them.
+
+Ties, clocks and scan
+---------------------
+
+Each cluster and each fast set has its own TIELOx1, and every input pin of its spares is on that tie's net.
+Every spare output is left open.
+A fix cuts the pins it uses from the tie net in metal, and the other spares stay tied.
+
+The spare flop's CLK is held low, so it sees no edge, is no clock sink, adds no load to the tree and takes no clock power.
+Timing therefore reports it as an unclocked register.
+SE low selects D, and SI and D are held low too, so the flop keeps a constant state once it has been clocked and has no path to or from any other register.
+The spare flops are on no scan chain, because adding them would rewire the chains of release 1.3, and the eight chains keep their lengths.
+A spare flop that a fix puts into use stays off the chains, so its state is not covered by scan.
+
 Sizes and margins
 =================
 

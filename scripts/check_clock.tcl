@@ -58,8 +58,30 @@ if {$::env(ROP_SPEF) eq "placement"} {
 # Clock gate pins are not sinks, because they sit above the branch they drive.
 report_worst_slack -max
 set arrivals {core_clk {} cfg_clk {}}
+set spare_flops 0
+set spare_untied {}
 foreach pin [all_registers -clock_pins] {
   set clocks [get_property $pin clocks]
+
+  # A spare flop's clock pin is tied low until a metal fix joins it to a leaf, so it is not a sink. Timing
+  # reports it as unclocked, and such a pin must be a spare's and sit on its cluster's tie.
+  set inst_name [get_full_name [get_property $pin instance]]
+  if {[string match spare_* $inst_name] && ![llength $clocks]} {
+    incr spare_flops
+    set net [[[[ord::get_db_block] findInst $inst_name] findITerm CLK] getNet]
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set tie [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {![string match spare_*_tie $tie] || [[[[ord::get_db_block] findInst $tie] getMaster] getName] ne "TIELOx1_ASAP7_75t_L"} {
+      lappend spare_untied $inst_name
+    }
+    continue
+  }
   if {[llength $clocks] != 1} {
     puts "FAIL  sinks: [get_full_name $pin] has clocks {[get_name $clocks]}"
     puts "0 passed, 1 failed"
@@ -84,6 +106,10 @@ foreach clock {core_clk cfg_clk} {
   set early($clock) [tcl::mathfunc::min {*}$values]
   set late($clock) [tcl::mathfunc::max {*}$values]
   set count($clock) [llength $values]
+}
+if {$spare_flops} {
+  judge "spare flops" [expr {![llength $spare_untied]}] \
+    "$spare_flops spare flops with CLK on a spare TIELOx1, not counted as sinks [lrange $spare_untied 0 4]"
 }
 set core_skew [expr {$late(core_clk) - $early(core_clk)}]
 set core_early $early(core_clk)

@@ -3,7 +3,8 @@
 # Every cell of both keeps the cells that drive its data inputs, counted through buffers, so the stages in
 # between can add buffers, resize cells and swap pins but change no function. Scan inputs, scan enables and
 # clocks are left out, and so are the lockup latches, because the chain re-order and the tree rewire them.
-# ROP_CHANGED lists registers that an ECO rewires on purpose (below).
+# ROP_CHANGED lists registers that an ECO rewires on purpose (below). With ROP_ADDED (a name pattern), a cell
+# of only one database fails unless it is an added cell that matches the pattern. Fill and decap are left out.
 foreach name {ROP_BEFORE ROP_AFTER} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
     puts "check_connections: $name is not set or names no file"
@@ -40,7 +41,8 @@ proc sources {odb} {
   set found {}
   foreach inst [[[$db getChip] getBlock] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^BUF} $master] || [string match "scan_lockup_*" [$inst getName]]} {
+    if {[regexp {^BUF} $master] || [string match "scan_lockup_*" [$inst getName]]
+        || [[$inst getMaster] getType] eq "CORE_SPACER"} {
       continue
     }
     set drivers {}
@@ -107,6 +109,27 @@ dict for {name found} $allowed {
 }
 if {[dict size $allowed]} {
   puts "NOTE  connections: [dict size $allowed] registers of the ECO left out"
+}
+if {[info exists ::env(ROP_ADDED)]} {
+  set added 0
+  dict for {name drivers} $after {
+    if {[dict exists $before $name]} {
+      continue
+    }
+    if {[string match $::env(ROP_ADDED) $name]} {
+      incr added
+    } else {
+      lappend changed $name
+      dict set before $name "(none)"
+    }
+  }
+  dict for {name drivers} $before {
+    if {![dict exists $after $name]} {
+      lappend changed $name
+      dict set after $name "(removed)"
+    }
+  }
+  puts "NOTE  connections: $added added cells match $::env(ROP_ADDED) and are left out"
 }
 foreach name [lrange $changed 0 19] {
   puts "changed $name: [dict get $before $name] -> [dict get $after $name]"

@@ -1,6 +1,7 @@
 # openroad -no_init -exit scripts/check_floorplan.tcl
 # ROP_ODB names another database, ROP_CONFIG another flow configuration. With ROP_LEF, the block's LEF abstract
-# is judged against the database's ports instead of the floorplan.
+# is judged against the database's ports instead of the floorplan. With ROP_SPARES=1 the database is a layout
+# of the spare ECO, whose spares are held to the plan, and ROP_SPARE_DROP leaves one cluster out of the count.
 set database build/flow/results/asap7/rop_slice/base/3_5_place_dp.odb
 if {[info exists ::env(ROP_ODB)]} {
   set database $::env(ROP_ODB)
@@ -240,8 +241,14 @@ foreach inst $standard {
 set utilization [expr {100.0 * $area / $free}]
 set target [setting FREE_UTILIZATION]
 set tolerance [setting FREE_UTILIZATION_TOLERANCE]
-judge utilization [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.2f%% of %.0f um2 free (target %s%% within %s points)" $utilization $free $target $tolerance]
+set spare_mode [expr {[info exists ::env(ROP_SPARES)] && $::env(ROP_SPARES) eq "1"}]
+if {$spare_mode} {
+  puts [format "NOTE  utilization: %.2f%% of %.0f um2 free in this routed layout, not judged, since the target is that of the legalized placement" \
+    $utilization $free]
+} else {
+  judge utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.2f%% of %.0f um2 free (target %s%% within %s points)" $utilization $free $target $tolerance]
+}
 
 # pin sides
 set misplaced {}
@@ -280,7 +287,8 @@ judge layers [expr {$top eq "M7" && ![llength $high]}] "signals up to $top (M7),
 # Each chain is walked from its scan_in port through the scan inputs and lockup latches to its scan_out port.
 set scan_flops {}
 foreach inst $standard {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  # spare flops wait off the chains for a metal fix
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -370,6 +378,240 @@ if {![dict size $scan_flops]} {
   set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
   judge chains [expr {![llength $broken] && [llength $lengths] == 8 && $spread >= 0 && $spread <= 1 && !$missing && !$twice}] \
     "lengths $lengths, $missing scan flops on no chain, $twice on two [lrange $broken 0 3]"
+}
+
+# spare cells
+# The plan of the specification's Spare cells section: an 8 x 8 grid of squares over the core, a logic cluster
+# in every square that holds a logic cell, and a fast set in every quarter with 20 or more lane cells of a
+# square where lane cells are the most. A cluster's reach is measured to its spares' middle plus the distance
+# to its farthest spare, so that it holds for every kind in it.
+if {$spare_mode} {
+  set logic_set {
+    INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 1 NOR2x1_ASAP7_75t_L 1 NAND3x1_ASAP7_75t_L 1 NOR3x1_ASAP7_75t_L 1
+    AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1
+  }
+  set fast_set {
+    INVx1_ASAP7_75t_SL 1 NAND2x1_ASAP7_75t_SL 1 NOR2x1_ASAP7_75t_SL 1 AOI21x1_ASAP7_75t_SL 1
+    OAI21x1_ASAP7_75t_SL 1 TIELOx1_ASAP7_75t_L 1
+  }
+  set logic_reach 26.0
+  set fast_reach 13.0
+  set columns 8
+  set rows 8
+  set square_width [expr {double([$core dx]) / $columns}]
+  set square_height [expr {double([$core dy]) / $rows}]
+  set dropped [expr {[info exists ::env(ROP_SPARE_DROP)] ? $::env(ROP_SPARE_DROP) : ""}]
+
+  proc region_of {name} {
+    set name [string map {\\ ""} $name]
+    switch -glob -- $name {
+      lanes* { return lanes }
+      intake/factor/* - operand_net/* { return factor }
+      intake/* - issue/* { return issue }
+      tile/* { return banks }
+      regs/* - cfg_reset/* { return registers }
+    }
+    return other
+  }
+
+  # logic cells of the layout and the squares they lie in
+  set census {}
+  set logic_cells {}
+  foreach inst $standard {
+    set master_name [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[string match spare_* $name] || [regexp {^(BUF|HB|TIE|CKINV|TAPCELL|ICG)} $master_name]
+        || [string match clkload* $name] || [string match clkbuf* $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {min(int(($x - [$core xMin]) / $square_width), $columns - 1)}]
+    set row [expr {min(int(($y - [$core yMin]) / $square_height), $rows - 1)}]
+    set region [region_of $name]
+    lappend logic_cells [list $x $y $column $row $region]
+    dict incr census "$column $row $region"
+  }
+  proc majority {column row} {
+    set best ""
+    set most 0
+    foreach region {lanes factor issue banks registers other} {
+      if {[dict exists $::census "$column $row $region"] && [dict get $::census "$column $row $region"] > $most} {
+        set most [dict get $::census "$column $row $region"]
+        set best $region
+      }
+    }
+    return $best
+  }
+
+  # clusters found in the layout
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([lf])([0-7])([0-7])([a-d]?)_} [$inst getName] -> kind column row quarter]} {
+      dict lappend clusters $kind$column$row$quarter $inst
+    }
+  }
+  if {![dict size $clusters]} {
+    judge spares 0 "no spare cluster in the layout"
+  }
+  if {$dropped ne ""} {
+    if {![dict exists $clusters $dropped]} {
+      judge spares 0 "cluster $dropped to leave out is not in the layout"
+    }
+    dict unset clusters $dropped
+    puts "NOTE  spares: cluster $dropped left out"
+  }
+
+  set wrong_mix {}
+  set outside {}
+  set untied {}
+  set points {l {} f {}}
+  dict for {name members} $clusters {
+    regexp {^([lf])([0-7])([0-7])([a-d]?)$} $name -> kind column row quarter
+    set x0 [expr {[$core xMin] + $column * $square_width}]
+    set y0 [expr {[$core yMin] + $row * $square_height}]
+    set x1 [expr {$x0 + $square_width}]
+    set y1 [expr {$y0 + $square_height}]
+    if {$kind eq "f"} {
+      set index [string first $quarter abcd]
+      set x0 [expr {$x0 + ($index % 2) * $square_width / 2}]
+      set y0 [expr {$y0 + ($index / 2) * $square_height / 2}]
+      set x1 [expr {$x0 + $square_width / 2}]
+      set y1 [expr {$y0 + $square_height / 2}]
+    }
+
+    # mix and box
+    set found {}
+    set tie_net ""
+    foreach inst $members {
+      dict incr found [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+        lappend outside [$inst getName]
+      }
+      if {[string match *_tie [$inst getName]]} {
+        set tie_net [[$inst findITerm L] getNet]
+      }
+    }
+    set expected [expr {$kind eq "l" ? $logic_set : $fast_set}]
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $expected]} {
+      lappend wrong_mix "$name has {[lsort -stride 2 $found]}"
+    }
+
+    # ties: every input on the cluster's own tie, every output open
+    foreach inst $members {
+      if {[string match *_tie [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "INPUT" && ($tie_net eq "" || $tie_net eq "NULL" || [$iterm getNet] ne $tie_net)} {
+          lappend untied "[$inst getName]/[$mterm getName]"
+        } elseif {[$mterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend untied "[$inst getName]/[$mterm getName] not open"
+        }
+      }
+    }
+
+    # middle and spread
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst $members {
+      if {![string match *_tie [$inst getName]]} {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set mx [expr {$sum_x / $count}]
+    set my [expr {$sum_y / $count}]
+    set radius 0
+    foreach inst $members {
+      if {![string match *_tie [$inst getName]]} {
+        set box [$inst getBBox]
+        set radius [expr {max($radius, abs(([$box xMin] + [$box xMax]) / 2 - $mx) + abs(([$box yMin] + [$box yMax]) / 2 - $my))}]
+      }
+    }
+    dict lappend points $kind [list $mx $my $radius]
+  }
+  judge "spare mix" [expr {![llength $wrong_mix]}] \
+    "[dict size $clusters] clusters, each with the cells of its set [lrange $wrong_mix 0 2]"
+  judge "spare places" [expr {![llength $outside]}] \
+    "every spare inside its square or quarter [lrange $outside 0 4]"
+  judge "spare ties" [expr {![llength $untied]}] \
+    "every spare input on its cluster's TIELOx1 and every output open [lrange $untied 0 4]"
+
+  # coverage of the plan
+  set quarters {}
+  set missing {}
+  dict for {key count} $census {
+    lassign $key column row region
+    if {![dict exists $clusters l$column$row] && [lsearch -exact $missing l$column$row] < 0} {
+      lappend missing l$column$row
+    }
+  }
+  foreach cell $logic_cells {
+    lassign $cell x y column row region
+    if {$region ne "lanes" || [majority $column $row] ne "lanes"} {
+      continue
+    }
+    set quarter [string index abcd [expr {int(($x - [$core xMin]) / ($square_width / 2)) % 2 + 2 * (int(($y - [$core yMin]) / ($square_height / 2)) % 2)}]]
+    dict incr quarters f$column$row$quarter
+  }
+  dict for {name count} $quarters {
+    if {$count >= 20 && ![dict exists $clusters $name]} {
+      lappend missing $name
+    }
+  }
+  judge "spare plan" [expr {![llength $missing]}] \
+    "a logic cluster in every square with a logic cell, a fast set in every lane quarter with 20 lane cells [lrange $missing 0 4]"
+
+  # reach
+  proc reach {cells points} {
+    set worst 0
+    set where ""
+    foreach cell $cells {
+      lassign $cell x y
+      set nearest ""
+      foreach point $points {
+        lassign $point px py radius
+        set d [expr {abs($x - $px) + abs($y - $py) + $radius}]
+        if {$nearest eq "" || $d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest ne "" && $nearest > $worst} {
+        set worst $nearest
+        set where [format "%.1f %.1f" [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+      }
+    }
+    return [list [expr {$worst / $::dbu}] $where]
+  }
+  set lane_cells {}
+  foreach cell $logic_cells {
+    lassign $cell x y column row region
+    if {$region eq "lanes" && [majority $column $row] eq "lanes"} {
+      lappend lane_cells $cell
+    }
+  }
+  lassign [reach $logic_cells [dict get $points l]] logic_worst logic_where
+  lassign [reach $lane_cells [dict get $points f]] fast_worst fast_where
+  judge "spare reach" [expr {[llength [dict get $points l]] && $logic_worst <= $logic_reach}] \
+    [format "%d logic cells within %.1f um of a logic cluster (at most %.1f), worst at %s" \
+    [llength $logic_cells] $logic_worst $logic_reach $logic_where]
+  judge "fast reach" [expr {[llength [dict get $points f]] && $fast_worst <= $fast_reach}] \
+    [format "%d lane cells of lane squares within %.1f um of a fast set (at most %.1f), worst at %s" \
+    [llength $lane_cells] $fast_worst $fast_reach $fast_where]
 }
 
 puts "$passed passed, $failed failed"

@@ -34,6 +34,13 @@ switch $::env(ROP_VIEW) {
     }
     close $handle
   }
+  spare {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    select -type Inst -name "spare_l*" -highlight 0
+    select -type Inst -name "spare_f*" -highlight 1
+  }
   routing {
     gui::set_display_controls "Nets/*" visible true
     gui::set_display_controls "Nets/Power" visible false

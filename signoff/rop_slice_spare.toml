@@ -1,0 +1,49 @@
+include = ["signoff/rop_slice.limits.toml", "signoff/rop_slice_common.toml"]
+name = "rop_slice-spare"
+design = "build/minmax/design.json"
+
+[files]
+synth = "build/flow/results/asap7/rop_slice/minmax/1_2_yosys.v"
+odb = "build/flow/results/asap7/rop_slice/spare/6_final.odb"
+gds = "build/flow/results/asap7/rop_slice/spare/6_final.gds"
+
+# The ECO adds spare cells and their ties in free rows of release 1.3's routed database, where fill and decap
+# stood, and changes no other cell. Fill and decap are placed again around them.
+[frozen]
+start = "build/flow/results/asap7/rop_slice/power/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "spare cells and the tie cells that hold their inputs are added by the ECO, and no other cell or connection changes"
+
+# Every spare's inputs are tied low and its output is left open, so each spare output is a constant.
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells wait, inputs tied low and outputs open, for a metal-only fix"
+
+[[goal]]
+figure = "power_mw"
+max = 65.0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# ECO targets, about twice the estimate made at the placement trial (runs/spare.rst): 1,320 spare and tie cells
+# added and nothing else changed, and 115 new tie nets, which the router's repairs in their neighbourhood
+# may raise by up to half as many again, as they did in release 1.2's ECO.
+[[goal]]
+figure = "cells_added"
+max = 2640
+
+[[goal]]
+figure = "nets_rerouted"
+max = 350
