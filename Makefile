@@ -19,7 +19,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/rop_slice/base
 PLACED := $(RESULTS)/3_3_place_gp.odb
 LEGAL := $(RESULTS)/3_5_place_dp.odb
 
-.PHONY: all eco-spare spare-run eco-power power-run signoff-run-power signoff-checks minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax sign-lock-power arith-minmax fma-minmax ci ci-place-global ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
+.PHONY: all eco-spare spare-run signoff-run-spare floorplan-check-spare sign-lock-spare view-spares eco-power power-run signoff-run-power signoff-checks minmax-source minmax-synth eco-minmax minmax-run signoff-runs signoff-run-minmax xprop-minmax sign-lock-minmax sign-lock-power arith-minmax fma-minmax ci ci-place-global ci-place synth floorplan place-global place cts grt route finish eco signoff signoff-run scan-shift \
 	layout-check clock-check-slow clock-check-fast floorplan-check-final connections-check signoff-early floorplan-check sign-lock sign-coverage sign-mutants arith xprop model units fma clean-flow \
 	views view-abstract view-liberty-SS view-liberty-FF view-sdc-func-SS view-sdc-func-FF view-sdc-shift-SS view-sdc-shift-FF \
 	views-check views-abstract-check views-timing-SS views-timing-FF
@@ -179,13 +179,64 @@ spare-run:
 # The command judges release 1.1's database and both ECOs' side by side, then the project's own checks judge
 # the power ECO's layout, and every step runs even when an earlier one fails. The views of that layout are
 # written last.
-LAYOUT := $(POWER_RESULTS)
+LAYOUT := $(SPARE_RESULTS)
 FINAL := $(LAYOUT)/6_final.odb
 SIGNOFF_STEPS := signoff-runs scan-shift xprop-minmax layout-check clock-check-slow clock-check-fast \
-	floorplan-check-final connections-check views
+	floorplan-check-final floorplan-check-spare connections-check views
 
-signoff: eco-power
-	$(MAKE) --no-print-directory signoff-checks
+# make signoff runs its steps as two chains: the flow (release 1.1's database, then the three ECOs in turn) and
+# the sign-off runs, each of which starts once its layout is built and the run before it has ended, beside the
+# next ECO. The own checks of the spare layout run beside its sign-off run. A routing check takes about 9.5 GB
+# for each tile that it routes at once, and three runs side by side ran out of memory on 15 cores and 47 GB, so
+# at most one flow and one sign-off run share the machine. Each step keeps its log and verdict in
+# build/signoff-steps, a step whose prerequisite failed does not run, and every step counts in the verdict.
+SIGNOFF_LOGS := $(BUILD)/signoff-steps
+SIGNOFF_CHAIN := flow-eco flow-minmax flow-power flow-spare signoff-run signoff-run-minmax signoff-run-power \
+	signoff-run-spare checks-spare
+.PHONY: $(SIGNOFF_CHAIN:%=signoff-step-%) flow-eco flow-minmax flow-power flow-spare checks-spare
+
+flow-eco: eco
+flow-minmax: minmax-synth
+	$(MAKE) --no-print-directory minmax-run
+flow-power: power-run
+flow-spare: spare-run
+checks-spare:
+	$(MAKE) --no-print-directory signoff-checks SIGNOFF_STEPS="$(filter-out signoff-runs,$(SIGNOFF_STEPS))"
+
+signoff-step-flow-minmax: signoff-step-flow-eco
+signoff-step-flow-power: signoff-step-flow-minmax
+signoff-step-flow-spare: signoff-step-flow-power
+signoff-step-signoff-run: signoff-step-flow-eco
+signoff-step-signoff-run-minmax: signoff-step-flow-minmax signoff-step-signoff-run
+signoff-step-signoff-run-power: signoff-step-flow-power signoff-step-signoff-run-minmax
+signoff-step-signoff-run-spare: signoff-step-flow-spare signoff-step-signoff-run-power
+signoff-step-checks-spare: signoff-step-flow-spare
+
+$(SIGNOFF_CHAIN:%=signoff-step-%): signoff-step-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	for needed in $(patsubst signoff-step-%,%,$^); do \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$needed.verdict 2>/dev/null)" != passed ]; then \
+	    echo "not run, $$needed did not pass" > $(SIGNOFF_LOGS)/$*.verdict; echo "signoff: $* not run"; exit 0; fi; \
+	done; \
+	if $(MAKE) --no-print-directory -j1 $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	echo $$verdict > $(SIGNOFF_LOGS)/$*.verdict; \
+	echo "signoff: $* $$verdict in $$(( $$(date +%s) - start )) s, $$(date +%H:%M)"
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j3 signoff-step-signoff-run-spare signoff-step-checks-spare; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_CHAIN); do \
+	  verdict=$$(cat $(SIGNOFF_LOGS)/$$step.verdict 2>/dev/null || echo "did not run"); \
+	  echo "signoff: $$step $$verdict"; \
+	  if [ "$$verdict" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/signoff-run*.log 2>/dev/null || true; \
+	tail -1 $(SIGNOFF_LOGS)/checks-spare.log 2>/dev/null || true; \
+	echo "signoff: $$passed passed, $$failed failed in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	test $$failed -eq 0
 
 # the checks alone, on layouts already built
 signoff-checks:
@@ -197,19 +248,27 @@ signoff-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The figures of releases 1.1 and 1.2 stand in runs/signoff.csv already, so only the power ECO's run records
-# its own.
+# The four configurations one after another, on layouts already built. The figures of releases 1.1 to 1.3
+# stand in runs/signoff.csv already, so only the spare ECO's run records its own.
+SIGNOFF_CORES ?= 6
+SIGNOFF_RUNS := signoff-run signoff-run-minmax signoff-run-power signoff-run-spare
+
 signoff-runs:
-	$(MAKE) --no-print-directory -k -O -j3 signoff-run signoff-run-minmax signoff-run-power
+	@failed=0; for run in $(SIGNOFF_RUNS); do \
+	  $(MAKE) --no-print-directory $$run || { failed=$$((failed + 1)); echo "signoff-runs: $$run failed"; }; \
+	done; test $$failed -eq 0
 
 signoff-run:
-	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j 5
+	signoff run signoff/rop_slice.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_CORES)
 
 signoff-run-minmax:
-	signoff run signoff/rop_slice_minmax.toml --out $(BUILD)/signoff/minmax -j 5
+	signoff run signoff/rop_slice_minmax.toml --out $(BUILD)/signoff/minmax -j $(SIGNOFF_CORES)
 
 signoff-run-power:
-	signoff run signoff/rop_slice_power.toml --out $(BUILD)/signoff/power -j 5 --record
+	signoff run signoff/rop_slice_power.toml --out $(BUILD)/signoff/power -j $(SIGNOFF_CORES)
+
+signoff-run-spare:
+	signoff run signoff/rop_slice_spare.toml --out $(BUILD)/signoff/spare -j $(SIGNOFF_CORES) --record
 
 scan-shift:
 	sh tests/scan/run.sh $(LAYOUT)/6_final.v $(LAYOUT)/scan_chains.txt
@@ -224,10 +283,14 @@ clock-check-slow clock-check-fast: clock-check-%:
 floorplan-check-final:
 	ROP_ODB=$(LEGAL) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
-# Every cell of release 1.2's layout keeps its data sources, through buffers, in the power ECO's layout. The
-# power ECO changes no register's sources, so there is no exception.
+# the spare ECO's layout, with its spares held to the plan
+floorplan-check-spare:
+	ROP_SPARES=1 ROP_ODB=$(FINAL) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+# Every cell of release 1.3's layout keeps its data sources, through buffers, in the spare ECO's layout, and
+# the spares are the only cells added.
 connections-check:
-	ROP_BEFORE=$(MINMAX_RESULTS)/6_final.odb ROP_AFTER=$(FINAL) \
+	ROP_BEFORE=$(POWER_RESULTS)/6_final.odb ROP_AFTER=$(FINAL) ROP_ADDED='spare_*' \
 	  openroad -no_init -exit -threads 1 scripts/check_connections.tcl
 
 # views of the final layout
@@ -239,10 +302,10 @@ VIEW_CORNERS := SS FF
 VIEW_SPEF := $(LAYOUT)/6_final.spef
 VIEW_ENV = ROP_ODB=$(FINAL) ROP_SPEF=$(VIEW_SPEF) ROP_LIBRARIES=$(VIEWS)/libraries.txt ROP_VIEWS_DIR=$(VIEWS) \
 	ROP_CHECK_DIR=$(VIEWS)/check
-VIEW_FILES := rop_slice.gds rop_slice.lef rop_slice.v model/rop_model_pkg.sv model/BUILD.txt \
+VIEW_FILES := rop_slice.gds rop_slice.lef rop_slice.v rop_slice_spares.txt model/rop_model_pkg.sv model/BUILD.txt \
 	$(foreach corner,$(VIEW_CORNERS),rop_slice_$(corner).lib rop_slice_$(corner)_early.lib rop_slice_$(corner).spef \
 	rop_slice_func_$(corner).sdc rop_slice_shift_$(corner).sdc)
-VIEW_SESSIONS := view-abstract $(foreach corner,$(VIEW_CORNERS),view-liberty-$(corner) view-sdc-func-$(corner) \
+VIEW_SESSIONS := view-abstract view-spares $(foreach corner,$(VIEW_CORNERS),view-liberty-$(corner) view-sdc-func-$(corner) \
 	view-sdc-shift-$(corner))
 
 views:
@@ -254,7 +317,7 @@ views:
 	ln $(VIEWS)/rop_slice_SS.spef $(VIEWS)/rop_slice_FF.spef
 	cp $(MINMAX_SOURCE)/model/*.sv $(MINMAX_SOURCE)/model/*.py $(VIEWS)/model/
 	commit=$$(git rev-parse --short HEAD) && printf '%s\n' \
-	  "The reference model is the package rop_model_pkg.sv of release 1.2, whose function release 1.3 keeps and" \
+	  "The reference model is the package rop_model_pkg.sv of release 1.2, whose function releases 1.3 and 1.4 keep and" \
 	  "which the testbench imports. Commit" \
 	  "$$commit builds it with 'make minmax-source', which applies eco/minmax to a copy of the sources in" \
 	  "build/minmax/source, and checks it there with 'make arith' (python3 model/check_arith.py), which compiles" \
@@ -265,6 +328,10 @@ views:
 	  test -s $(VIEWS)/$$file || { echo "views: $(VIEWS)/$$file is missing or empty"; exit 1; }; \
 	done
 	$(MAKE) --no-print-directory views-check
+
+view-spares:
+	ROP_ODB=$(FINAL) ROP_LIST=$(VIEWS)/rop_slice_spares.txt openroad -no_init -exit -threads 1 scripts/spare_list.tcl \
+	  > $(VIEWS)/logs/spares.log 2>&1 || { tail -20 $(VIEWS)/logs/spares.log; exit 1; }
 
 view-abstract:
 	ROP_VIEW=abstract $(VIEW_ENV) openroad -no_init -exit -threads 1 scripts/write_views.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
@@ -333,6 +400,10 @@ sign-lock-minmax: minmax-source
 sign-lock-power:
 	signoff run signoff/rop_slice_power.toml --only lock --out $(BUILD)/signoff/lock-power -j 4
 
+# Release 1.4 adds spare cells to release 1.3's layout and keeps its design and bench, so only its lock is run.
+sign-lock-spare:
+	signoff run signoff/rop_slice_spare.toml --only lock --out $(BUILD)/signoff/lock-spare -j 4
+
 # The model's arithmetic check and the lane test of release 1.2 run in the copy that make minmax-source wrote.
 arith-minmax fma-minmax: %-minmax:
 	@test -d $(MINMAX_SOURCE) || { echo "$@: run make minmax-source first"; exit 1; }
@@ -368,7 +439,7 @@ CI_STEPS := ci-place-global signoff-early ci-place floorplan-check \
 	sign-lock arith xprop model \
 	sign-coverage \
 	sign-mutants \
-	sign-lock-minmax sign-lock-power arith-minmax fma-minmax
+	sign-lock-minmax sign-lock-power sign-lock-spare arith-minmax fma-minmax
 CI_LOGS := $(BUILD)/ci
 .PHONY: $(CI_STEPS:%=ci-step-%)
 
@@ -380,7 +451,8 @@ ci-step-xprop: ci-step-arith
 ci-step-model: ci-step-xprop
 
 ci-step-sign-lock-power: ci-step-sign-lock-minmax
-ci-step-arith-minmax: ci-step-sign-lock-power
+ci-step-sign-lock-spare: ci-step-sign-lock-power
+ci-step-arith-minmax: ci-step-sign-lock-spare
 ci-step-fma-minmax: ci-step-arith-minmax
 
 # A step's own make runs with -j1, so that the flow and the model checks keep their order inside it.

@@ -983,13 +983,13 @@ Each is worked below to the cells that it takes.
      - Cells
      - Where
    * - New revision byte of ID
-     - ``ID_VALUE`` is a constant, so synthesis folds its bits into the read data of ``axi_rdata``, and each 1 bit is a term of the read select ``read_word == WORD_ID``. A bit that goes from 0 to 1 is ORed with the select ahead of its ``axi_rdata`` flop (one AO21 with both A inputs on the select). A bit that goes from 1 to 0 is ANDed with the inverted select (one INV for the byte and one NOR2 or AOI21 a bit). Where synthesis has left no net that carries the select alone, it is decoded again from the ten zero bits of ``axi_araddr[11:2]`` by two NOR3, three NOR2 and two NAND2. Eight bits at most take 8 two-input gates, 1 INV and up to 7 decode gates, 16 cells.
+     - ``ID_VALUE`` is a constant, so synthesis folds its bits into the read data of ``axi_rdata``. Each ``axi_rdata`` flop takes D from one gate (an OA211 in release 1.3) that also holds the word while a read waits and clears it in reset, so a change goes on that gate's read-value input, never on D. A bit that goes from 0 to 1 is ORed with the ID select there (one AO21 with both A inputs on the select). A bit that goes from 1 to 0 is ANDed there with the inverse of the select qualified by ``ar_fire`` (one NAND2 for the byte and one OA21 a bit). Where no net carries the select ``read_word == WORD_ID`` alone, it is decoded again from the ten zero bits of ``axi_araddr[11:2]`` by two NOR3, three NOR2 and two NAND2. Eight bits at most take 8 AO21 or OA21, 1 NAND2 and up to 7 decode gates, 16 cells.
      - Register block
    * - Changed decode of one factor or operation code
-     - The quad's slot is selected in the intake before any code is decoded, so one copy of the change serves all four slots. The old code is remapped to the new one at the inputs of the factor stage's x1 to x2 code registers (``mid_color_src`` and the others): a match of the 3-bit old code (one NAND3 or NOR3 and up to two INV), and one AO21 or OA21 for each bit in which the two codes differ. A factor code is held in four fields (source and destination, color and alpha) and an operation code in two, so the worst case is 4 x (1 + 2 + 3) = 24 cells.
+     - The quad's slot is selected in the intake before any code is decoded, so one copy of the change serves all four slots. The old code is remapped to the new one at the inputs of the factor stage's x1 to x2 code registers (``mid_color_src`` and the others): a match of the 3-bit old code (one NAND3 or NOR3 and up to two INV), and one gate for each bit in which the two codes differ. That gate is an AO21 for a bit that goes to 1, an OA21 for one that goes to 0, or an XOR2 of the bit and the match for either, since the old bit is known whenever the match is true. A factor code is held in four fields (source and destination, color and alpha) and an operation code in two, so the worst case is 4 x (1 + 2 + 3) = 24 cells.
      - Factor stage
    * - Sticky STATUS bit
-     - A new bit with its own flop on ``core_clk``, set by a core event and cleared by the CLEAR command and the core logic reset, like QUAD_DROPPED in ``rop_tile``. The flop is a spare SDFHx1, which has only QN and no reset, so the next state !(clear or reset) and (set or q) is built as AOI21(QN, !set, clear), an INV and a NOR2 with the reset: 2 INV, 1 AOI21, 1 NOR2 and the flop. The flop's CLK joins the ``core_clk`` leaf net of the flop that sets it, so that the path between them has a common leaf. The bit reaches the STATUS read mux through one AO21 in the register block, with spare BUFx2 on the way as repeaters (one for each cluster it passes, about every 22 um), as the existing QUAD_DROPPED wire is buffered.
+     - A new bit with its own flop on ``core_clk``, set by a core event and cleared by the CLEAR command and the core logic reset, like QUAD_DROPPED in ``rop_tile``. The flop is a spare SDFHx1, which has only QN and no reset, so it stores the inverse and QN is the bit: D = OAI21(set, QN, keep), with keep = NOR2(clear, INV(``core_logic_rst_n``)). Where no net carries the one-cycle CLEAR alone, it is decoded from ``cmd_req``, ``cmd_ack`` and the command kind by one NOR3 or NAND3 and an INV. The flop's CLK joins a free-running ``core_clk`` leaf near the set signal, one behind no clock gate, because CLEAR lasts one cycle in which the lanes and banks are normally idle and their gated clocks stopped. The bit reaches the STATUS read through the register block's read-value input as in the ID fix (one AO21, and a decode of the STATUS word where no select net exists), with spare BUFx2 on the way as repeaters, one for each cluster it passes. The path from ``core_clk`` to ``cfg_clk`` has one ``core_clk`` cycle, and the existing QUAD_DROPPED path keeps 804 ps of it at SS. Cells: 1 flop, 1 OAI21, 1 NOR2, 1 to 2 INV and up to 2 decode gates near the set signal, and 1 AO21 with its decode in the register block.
      - Next to the set signal, and the register block
    * - One gate in a lane's dependent-blend loop
      - One gate added on a net between F1 and F5 or at O2 of one lane, such as a qualifying term on a forward select or a special-value flag: one NAND2, NOR2, AOI21, OAI21 or INV, in SLVT, within the short reach given below.
@@ -1003,7 +1003,7 @@ Flops and most logic of the design are LVT, so the logic cluster is LVT, and its
 The design builds its multiplexers from AO22 and AO222 cells, so the spare multiplexer is an AO22 with an inverter.
 None of the four fixes gates a clock, so there is no spare clock gate.
 A fix that adds a register with an enable uses an AO22 as its hold multiplexer instead.
-Lane squares also hold fast sets, of SLVT cells only, for the loop.
+Wherever lane cells lie, fast sets of SLVT cells only serve the loop.
 
 .. list-table::
    :header-rows: 1
@@ -1054,7 +1054,7 @@ Lane squares also hold fast sets, of SLVT cells only, for the loop.
      - 1 (LVT)
    * - Total
      -
-     - 16 cells, 7.99 um of row
+     - 16 cells, 7.18 um of row
      - 6 cells, 1.84 um of row
 
 Clusters
@@ -1062,7 +1062,7 @@ Clusters
 
 The core is divided into a grid of 8 x 8 squares, each 22.835 um wide and 21.465 um high.
 Each square that holds a logic cell of release 1.3 gets one logic cluster, placed in the free rows nearest the centre of the square and within the square.
-Each square whose logic cells are mostly lane cells also gets a fast set in each of its quarters that holds 20 or more lane cells, nearest the centre of that quarter.
+Each quarter of a square that holds a lane cell also gets a fast set, nearest the centre of the quarter and within it, whichever unit holds most of the square.
 Logic cells here are all cells but buffers, ties, taps, fill, decap and the cells of the clock trees.
 
 Each square takes its region from the unit that holds most of its logic cells in release 1.3.
@@ -1099,15 +1099,16 @@ Reach
 
 The reach is the longest Manhattan distance from a logic cell to the nearest cluster, measured to the middle of the cluster's spares and widened by the distance from there to its farthest spare, so that it holds for every kind in the cluster.
 A logic cell is at most 22.1 um from the centre of its square, and a cluster spreads over a few um of rows near the centre, or lies off it where the rows there are full, so the logic clusters reach every logic cell within 26 um.
-A fast set reaches every lane cell of its square within 13 um, half of that.
+A fast set reaches every lane cell within 13 um, half of that.
 The floorplan check measures both on the layout.
 
-At SS a spare on a net costs its own delay and the wire to it and back.
-From the kit's SS Liberty, a NAND2x1 in SLVT takes 14 ps rising and 7 ps falling into 0.72 fF, and about 4 ps more for each fF of load, and the extraction gives about 0.17 fF a um of wire.
-A gate added at a reach of r um therefore costs about 14 + 1.4 x r ps on its path, 32 ps at the fast sets' 13 um and 50 ps at the logic clusters' 26 um.
-In release 1.3 every stage register of the lanes but F1 has 65 ps or more of setup slack at SS (f2 65 ps, ``res_q`` 198 ps, the operand registers 318 ps), so a loop fix from a fast set fits there.
-The F1 registers start at 10.7 ps, and 14 of the 525 have less than 32 ps, so a fix on a path into one of those needs a path that has the slack.
-The ID, decode and sticky-bit fixes end at registers with a full ``cfg_clk`` cycle or are far from the worst paths, so the logic clusters' reach serves them.
+At SS a spare on a net costs its own delay, the load that its input and wire add to the driver, the wire on to the load and a slower edge at the register.
+The kit's SS Liberty gives a NAND2x1 in SLVT 14 ps rising and 7 ps falling into 0.72 fF, and about 4 ps more for each fF, and the extraction about 0.17 fF a um of wire, which puts about 1.4 ps on the path for each um of reach.
+Spare NAND2 cells of the placement trial, wired into lane register inputs and timed with wires estimated from placement, cost 38 ps at 5.5 um and 42 ps at 9.1 um from a fast set, and 43 to 55 ps at 7 to 12 um from a logic cluster.
+A loop fix from a fast set therefore costs about 30 + 1.4 x r ps at a reach of r um, up to 48 ps at 13 um, and a fix that needs its own timing is timed at SS on its path before the metal is cut.
+In release 1.3 every stage register of the lanes but F1 has 65 ps or more of setup slack at SS (f2 65 ps, ``res_q`` 198 ps, the operand registers 318 ps), so a loop fix from a fast set fits there, with 15 to 25 ps left at f2.
+The F1 registers start at 10.7 ps, and 85 of the 525 have less than 45 ps, so a fix on a path into one of those needs a path that has the slack.
+The ID and sticky-bit fixes end at registers on ``cfg_clk``, and the factor stage's code registers have 489 ps of setup slack at SS, so the logic clusters' reach serves the other three fixes.
 
 Ties, clocks and scan
 ---------------------

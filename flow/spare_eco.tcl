@@ -18,7 +18,7 @@ report_worst_slack -min
 set columns 8
 set rows 8
 set cluster_threshold 1
-set quarter_threshold 20
+set quarter_threshold 1
 set logic_reach 26.0
 set fast_reach 13.0
 set logic_set {
@@ -109,9 +109,6 @@ for {set column 0} {$column < $columns} {incr column} {
     dict set clusters l$column$row [list kind logic region $majority \
       box [list $x0 $y0 [expr {$x0 + $square_width}] [expr {$y0 + $square_height}]] \
       centre [list [expr {$x0 + $square_width / 2}] [expr {$y0 + $square_height / 2}]] set $logic_set]
-    if {$majority ne "lanes"} {
-      continue
-    }
     foreach quarter {0 1 2 3} letter {a b c d} {
       if {![dict exists $census "$column $row quarter$quarter"]
           || [dict get $census "$column $row quarter$quarter"] < $quarter_threshold} {
@@ -264,10 +261,6 @@ dict for {name cluster} $clusters {
       }
     }
   }
-  foreach item [lrange $placed end-[expr {[llength $cells] / 2 - 1}] end] {
-    [lindex $item 0] setDoNotTouch 1
-  }
-  $net setDoNotTouch 1
   set intervals [concat $others $local]
 }
 
@@ -297,7 +290,7 @@ check_placement -verbose
 # reach
 # A cluster is taken as its spares' middle, widened by the distance to its farthest spare, so that the reach
 # holds for every kind in it. Every logic cell must lie within the plan's reach of a logic cluster, and every
-# lane cell of a lane square within the fast reach of a fast set.
+# lane cell within the fast reach of a fast set.
 set members {}
 foreach item $placed {
   lassign $item inst x y x_end
@@ -345,10 +338,7 @@ proc reach {cells points} {
 }
 set lane_cells {}
 foreach cell $logic_cells {
-  lassign $cell x y region
-  lassign [square_of $x $y] column row
-  if {$region eq "lanes" && [dict exists $clusters l$column$row]
-      && [dict get $clusters l$column$row region] eq "lanes"} {
+  if {[lindex $cell 2] eq "lanes"} {
     lappend lane_cells $cell
   }
 }

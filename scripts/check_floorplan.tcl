@@ -382,8 +382,8 @@ if {![dict size $scan_flops]} {
 
 # spare cells
 # The plan of the specification's Spare cells section: an 8 x 8 grid of squares over the core, a logic cluster
-# in every square that holds a logic cell, and a fast set in every quarter with 20 or more lane cells of a
-# square where lane cells are the most. A cluster's reach is measured to its spares' middle plus the distance
+# in every square that holds a logic cell, and a fast set in every quarter of a square that holds a lane cell.
+# A cluster's reach is measured to its spares' middle plus the distance
 # to its farthest spare, so that it holds for every kind in it.
 if {$spare_mode} {
   set logic_set {
@@ -434,18 +434,6 @@ if {$spare_mode} {
     lappend logic_cells [list $x $y $column $row $region]
     dict incr census "$column $row $region"
   }
-  proc majority {column row} {
-    set best ""
-    set most 0
-    foreach region {lanes factor issue banks registers other} {
-      if {[dict exists $::census "$column $row $region"] && [dict get $::census "$column $row $region"] > $most} {
-        set most [dict get $::census "$column $row $region"]
-        set best $region
-      }
-    }
-    return $best
-  }
-
   # clusters found in the layout
   set clusters {}
   foreach inst [$block getInsts] {
@@ -500,14 +488,19 @@ if {$spare_mode} {
       lappend wrong_mix "$name has {[lsort -stride 2 $found]}"
     }
 
-    # ties: every input on the cluster's own tie, every output open
+    # ties: every input on the cluster's own tie, every output open, supplies on VDD and VSS
     foreach inst $members {
-      if {[string match *_tie [$inst getName]]} {
-        continue
-      }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
         if {[$mterm getSigType] in {POWER GROUND}} {
+          set supply [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+          if {$net eq "NULL" || [$net getName] ne $supply} {
+            lappend untied "[$inst getName]/[$mterm getName] not on $supply"
+          }
+          continue
+        }
+        if {[string match *_tie [$inst getName]]} {
           continue
         }
         if {[$mterm getIoType] eq "INPUT" && ($tie_net eq "" || $tie_net eq "NULL" || [$iterm getNet] ne $tie_net)} {
@@ -549,7 +542,7 @@ if {$spare_mode} {
   judge "spare places" [expr {![llength $outside]}] \
     "every spare inside its square or quarter [lrange $outside 0 4]"
   judge "spare ties" [expr {![llength $untied]}] \
-    "every spare input on its cluster's TIELOx1 and every output open [lrange $untied 0 4]"
+    "every spare input on its cluster's TIELOx1, every output open, supplies on VDD and VSS [lrange $untied 0 4]"
 
   # coverage of the plan
   set quarters {}
@@ -562,19 +555,19 @@ if {$spare_mode} {
   }
   foreach cell $logic_cells {
     lassign $cell x y column row region
-    if {$region ne "lanes" || [majority $column $row] ne "lanes"} {
+    if {$region ne "lanes"} {
       continue
     }
     set quarter [string index abcd [expr {int(($x - [$core xMin]) / ($square_width / 2)) % 2 + 2 * (int(($y - [$core yMin]) / ($square_height / 2)) % 2)}]]
     dict incr quarters f$column$row$quarter
   }
   dict for {name count} $quarters {
-    if {$count >= 20 && ![dict exists $clusters $name]} {
+    if {![dict exists $clusters $name]} {
       lappend missing $name
     }
   }
   judge "spare plan" [expr {![llength $missing]}] \
-    "a logic cluster in every square with a logic cell, a fast set in every lane quarter with 20 lane cells [lrange $missing 0 4]"
+    "a logic cluster in every square with a logic cell, a fast set in every quarter with a lane cell [lrange $missing 0 4]"
 
   # reach
   proc reach {cells points} {
@@ -599,8 +592,7 @@ if {$spare_mode} {
   }
   set lane_cells {}
   foreach cell $logic_cells {
-    lassign $cell x y column row region
-    if {$region eq "lanes" && [majority $column $row] eq "lanes"} {
+    if {[lindex $cell 4] eq "lanes"} {
       lappend lane_cells $cell
     }
   }
@@ -610,7 +602,7 @@ if {$spare_mode} {
     [format "%d logic cells within %.1f um of a logic cluster (at most %.1f), worst at %s" \
     [llength $logic_cells] $logic_worst $logic_reach $logic_where]
   judge "fast reach" [expr {[llength [dict get $points f]] && $fast_worst <= $fast_reach}] \
-    [format "%d lane cells of lane squares within %.1f um of a fast set (at most %.1f), worst at %s" \
+    [format "%d lane cells within %.1f um of a fast set (at most %.1f), worst at %s" \
     [llength $lane_cells] $fast_worst $fast_reach $fast_where]
 }
 

@@ -37,13 +37,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# ECO targets, about twice the estimate made at the placement trial (runs/spare.rst): 1,320 spare and tie cells
-# added and nothing else changed, and 115 new tie nets, which the router's repairs in their neighbourhood
-# may raise by up to half as many again, as they did in release 1.2's ECO.
+# ECO targets, about twice the estimate made at the placement trial (runs/spare.rst): 1,596 spare and tie cells
+# added and nothing else changed, and 161 new tie nets, which the router's repairs in their neighbourhood may
+# raise by half as many again, as they did in release 1.2's ECO.
 [[goal]]
 figure = "cells_added"
-max = 2640
+max = 3200
 
 [[goal]]
 figure = "nets_rerouted"
-max = 350
+max = 480
