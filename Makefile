@@ -184,13 +184,14 @@ FINAL := $(LAYOUT)/6_final.odb
 SIGNOFF_STEPS := signoff-runs scan-shift xprop-minmax layout-check clock-check-slow clock-check-fast \
 	floorplan-check-final floorplan-check-spare connections-check views
 
-# make signoff runs its steps as two chains: the flow (release 1.1's database, then the three ECOs in turn) and
-# the sign-off runs, each of which starts once its layout is built and the run before it has ended, beside the
-# next ECO. The own checks of the spare layout run beside its sign-off run. A routing check takes about 9.5 GB
-# for each tile that it routes at once, and three runs side by side ran out of memory on 15 cores and 47 GB, so
-# at most one flow and one sign-off run share the machine. Each step keeps its log and verdict in
-# build/signoff-steps, a step whose prerequisite failed does not run, and every step counts in the verdict.
+# make signoff builds release 1.1's database and runs the three ECOs in turn, then the four sign-off runs, with
+# the own checks of the spare layout beside them. The spare ECO's detailed routing peaked at 32.9 GB, and one
+# sign-off run at -j 12 at 26.7 GB of the machine's use (10 GB in one routing tile), on 15 cores and 47 GB, so
+# no sign-off run starts before the last ECO has ended, and the runs go one after another. SIGNOFF_PARALLEL=2
+# runs them two at a time, for a larger machine. Each step keeps its log and verdict in build/signoff-steps, a
+# step whose flow failed does not run, and every step counts in the verdict.
 SIGNOFF_LOGS := $(BUILD)/signoff-steps
+SIGNOFF_PARALLEL ?= 1
 SIGNOFF_CHAIN := flow-eco flow-minmax flow-power flow-spare signoff-run signoff-run-minmax signoff-run-power \
 	signoff-run-spare checks-spare
 .PHONY: $(SIGNOFF_CHAIN:%=signoff-step-%) flow-eco flow-minmax flow-power flow-spare checks-spare
@@ -206,16 +207,22 @@ checks-spare:
 signoff-step-flow-minmax: signoff-step-flow-eco
 signoff-step-flow-power: signoff-step-flow-minmax
 signoff-step-flow-spare: signoff-step-flow-power
-signoff-step-signoff-run: signoff-step-flow-eco
-signoff-step-signoff-run-minmax: signoff-step-flow-minmax signoff-step-signoff-run
-signoff-step-signoff-run-power: signoff-step-flow-power signoff-step-signoff-run-minmax
-signoff-step-signoff-run-spare: signoff-step-flow-spare signoff-step-signoff-run-power
 signoff-step-checks-spare: signoff-step-flow-spare
+ifeq ($(SIGNOFF_PARALLEL),2)
+signoff-step-signoff-run signoff-step-signoff-run-minmax: signoff-step-flow-spare
+signoff-step-signoff-run-power signoff-step-signoff-run-spare: signoff-step-signoff-run signoff-step-signoff-run-minmax
+else
+signoff-step-signoff-run: signoff-step-flow-spare
+signoff-step-signoff-run-minmax: signoff-step-signoff-run
+signoff-step-signoff-run-power: signoff-step-signoff-run-minmax
+signoff-step-signoff-run-spare: signoff-step-signoff-run-power
+endif
 
+# A sign-off run waits for the runs before it but runs whatever their verdict.
 $(SIGNOFF_CHAIN:%=signoff-step-%): signoff-step-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@start=$$(date +%s); \
-	for needed in $(patsubst signoff-step-%,%,$^); do \
+	for needed in $(filter flow-%,$(patsubst signoff-step-%,%,$^)); do \
 	  if [ "$$(cat $(SIGNOFF_LOGS)/$$needed.verdict 2>/dev/null)" != passed ]; then \
 	    echo "not run, $$needed did not pass" > $(SIGNOFF_LOGS)/$*.verdict; echo "signoff: $* not run"; exit 0; fi; \
 	done; \
@@ -250,7 +257,7 @@ signoff-checks:
 
 # The four configurations one after another, on layouts already built. The figures of releases 1.1 to 1.3
 # stand in runs/signoff.csv already, so only the spare ECO's run records its own.
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= $(if $(filter 2,$(SIGNOFF_PARALLEL)),6,12)
 SIGNOFF_RUNS := signoff-run signoff-run-minmax signoff-run-power signoff-run-spare
 
 signoff-runs:

@@ -289,3 +289,95 @@ The plan and the second attempt were worked through with one-corner timing sessi
      - none
      - None.
      - sign-off power
+
+Spare cells
+===========
+
+Release 1.4 adds spare cells to release 1.3's routed database for metal-only fixes (the specification's Spare cells section).
+The plan was worked through on the placement trial of the first plan (``6_0_placed.odb`` of the variant ``sparetrial``, with 63 logic clusters and 52 fast sets) and on release 1.3's routed database and extraction, with timing sessions at SS and FF, database queries and the sign-off command's help.
+Rows R44, R48, R50, R51 and R56 were reasoned from the RTL, the routed netlist and that help and were not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R43
+     - Spare supplies. Every one of the 1,320 spare and tie cells of the trial had VDD and VSS open. The ECO set dont_touch on each cluster as it placed it, and ``global_connect`` then skipped them (ODB-0383), before routing and again after fill. Neither the connection check nor the floorplan check's tie item read supply pins.
+     - high
+     - The ECO sets no dont_touch, and the floorplan check's tie item holds every spare's supply pins on VDD and VSS.
+     - ``scripts/check_floorplan.tcl`` with ROP_SPARES=1, sign-off grid and lvs
+   * - R44
+     - The ``[[allow]]`` of ``constant_output`` for ``spare_*``. The structure check lists constant outputs of top-level ports only, so the spares' open outputs never appear, and a name that matches nothing fails.
+     - medium
+     - The configuration has no such ``[[allow]]``, and says why. With it, the structure check on the second plan's trial failed with ``1 [[allow]] names that match no finding: constant_output spare_*``.
+     - sign-off structure
+   * - R45
+     - Fast reach. Fast sets went only to squares where lane cells were the most, so 3,083 of the 23,009 lane cells lay more than 13 um from one, the worst 60.4 um. Lane 1's ``res_q`` lay up to 23.7 um and the operand registers, where the O2 forward select ends, up to 46 um from a fast set. The ECO's 12.7 um counted only the lane cells of lane squares.
+     - medium
+     - A fast set goes to every quarter that holds a lane cell, and the fast reach is measured over every lane cell (98 sets, 11.9 um on the second plan's trial).
+     - ``scripts/check_floorplan.tcl`` with ROP_SPARES=1
+   * - R46
+     - Loop cost. The first plan's 14 + 1.4 x r ps left out the load on the driver, the spare's delay at the slews it sees and the register's longer setup at a slower edge. Spare NAND2 cells wired into lane register inputs on the trial, with wires estimated from placement, cost 38.4 ps at 5.5 um and 42.1 ps at 9.1 um from a fast set, and 43.3 to 55.5 ps at 6.7 to 12.4 um from a logic cluster. A fix 5.5 um from lane 2's ``f1_sum[17]`` (10.7 ps) would miss by about 28 ps.
+     - medium
+     - The specification gives about 30 + 1.4 x r ps from a fast set, and a loop fix is timed on its own path before the metal is cut.
+     - sign-off setup of the fix's own release
+   * - R47
+     - The ID fix. ``axi_rdata[0]`` takes D from an OA211 whose inputs are its own state, ``ar_fire``, the read value folded with the hold term, and the reset, so no net carries the read value alone. An AO21 into D would set the bit whenever ``axi_araddr[11:2]`` is 0, also under a stalled R beat and in reset (a TILE_FORMAT read held by ``axi_rready`` low while AR presents address 0 would turn ``axi_rdata[1]`` to 1 for an ID of 0x524F5002).
+     - medium
+     - A bit that goes to 1 is ORed on the read-value input of that gate, and one that goes to 0 is ANDed there through an OA21 fed by a NAND2 of the select and ``ar_fire``. The STATUS bit follows the same rule.
+     - the testbench's AXI read cases and equivalence, on the fix's own release
+   * - R48
+     - The sticky flop's clock. Joined to the leaf of a lane register, the flop would see edges only while the lane gate is open, and the core side of CLEAR lasts one cycle, normally with the lanes idle, so the bit would still read 1 after CLEAR's B response. ``tile/dropped`` itself is on a free-running leaf.
+     - medium
+     - The flop's CLK joins a free-running ``core_clk`` leaf, one behind no clock gate.
+     - a testbench case on the fix's own release that sets the bit from a lane, idles the lanes, sends CLEAR and reads STATUS
+   * - R49
+     - Hold at FF of the sticky flop. On ``clknet_leaf_493_core_clk_regs`` (a ``BUFx4f`` with 19 sinks and 10.5 fF), ``tile/dropped`` is clocked at 178.0 ps early and 205.2 ps late, CRPR returns 27.2 ps, clock to QN is 32.6 ps, library hold 6.8 ps and uncertainty 8 ps, and the nearest spare flop lies 13.3 um away. A loop from QN through three gates to D holds with about 15 ps needed. Its CLK adds about 3 fF to the leaf (estimated), against a worst hold of 22.5 ps on the leaf. The case holds.
+     - none
+     - None.
+     - sign-off hold at FF of the fix's own release
+   * - R50
+     - The sticky bit's cells. The core logic reset is active low and SDFHx1 has only QN, so the first recipe needed an inverted reset and one more INV for the read. CLEAR is folded into the D logic of ``tile/dropped``, so a new bit may need its own decode of ``cmd_req``, ``cmd_ack`` and the command kind. The path from ``core_clk`` to ``cfg_clk`` has one ``core_clk`` cycle, and QUAD_DROPPED's keeps 804.1 ps of it at SS.
+     - low
+     - The flop stores the inverse, so QN is the bit, with D = OAI21(set, QN, keep), keep = NOR2(clear, INV(reset)), and the decode of CLEAR counted.
+     - the fix's own release
+   * - R51
+     - The tied spare flops through the checks. ``check_setup`` on the trial lists exactly the 63 spare clock pins as unclocked, each constant in the timer. Equivalence, crossings, gatesim, clocks and power take them as dead or constant registers, and the own clock, scan shift, connection and floorplan checks count them apart. The case holds.
+     - none
+     - None.
+     - sign-off constrained, equiv, crossings, gatesim, clocks, power; ``scripts/check_clock.tcl``, ``tests/scan/run.sh``, ``scripts/check_connections.tcl``
+   * - R52
+     - The cluster rule. The first plan asked for 50 logic cells in a square, while the ECO and the check placed a cluster in every square with one, which gave 63 clusters where the specification said 60, and its table of squares did not follow its own rule.
+     - low
+     - The specification's rule is a cluster in every square that holds a logic cell, with its table from the ECO's count.
+     - ``scripts/check_floorplan.tcl`` with ROP_SPARES=1 (spare plan)
+   * - R53
+     - A logic cluster is 7.18 um of row by the LEF widths, not 7.99 um.
+     - low
+     - Corrected.
+     - None needed.
+   * - R54
+     - The F1 count. At SS with release 1.3's extraction 19 F1 registers have less than 32 ps of setup slack (lane 1 has 8, lane 2 has 11), not 14, and at the measured cost those under about 45 ps need a path with slack.
+     - low
+     - The specification gives 85 of 525 under 45 ps.
+     - sign-off setup of release 1.3
+   * - R55
+     - The decode fix. Within 26 um of the 18 code registers five clusters hold 9 INV, 5 NAND3, 5 NOR3, 4 AO21, 5 OA21, 5 AO22 and 5 XOR2. A remap of 011 to 100 in four fields needs 4 AO21 and 8 OA21, and only 5 OA21 are in reach. An XOR2 of the bit and the match makes either change, so the 12 bits fit. The code registers have 489 ps of setup slack.
+     - low
+     - XOR2 is named as a substitute in the recipe.
+     - the fix's own release
+   * - R56
+     - The frozen table. Placement compares only cells that have pins and are not physical, so removed fill and decap are not counted. Clock tree lists every instance with a clock pin, so it reads the spare flops as added, and logic reads every spare. ``except = ["spare_*"]`` allows both. ``nets_rerouted`` counts the new tie nets and every net that the router rips up near them, clock trunks included.
+     - low
+     - Goals on ``cells_added`` and ``nets_rerouted`` from the trial's estimate.
+     - sign-off frozen and goals
+   * - R57
+     - dont_touch on a spare flop stops the tree builder (ODB-0370), and a fix would have to clear it first.
+     - low
+     - No spare is dont_touch (R43).
+     - the fix's own ECO

@@ -836,6 +836,25 @@ The table gives the reference register's arrival without derates at other rising
 A top that drives ``core_clk`` at SS with a 40.26 ps edge, for example, reaches the block's registers about 11.5 ps earlier than the model assumes (280.16 against 291.61 ps).
 The change is not linear, so a top reads its own edge from the table and not from the rate alone.
 
+Spare cells
+===========
+
+From release 1.4 every copy carries spare cells for metal-only fixes (the specification's Spare cells section).
+``make views`` lists them in ``rop_slice_spares.txt``, one line a cell with its instance, master, cluster and lower-left corner in um, written from the database.
+A cluster ``lCR`` is the logic cluster of the square in column C and row R of an 8 x 8 grid over the core, and ``fCRq`` a fast set of SLVT cells in quarter q of that square (a south-west, b south-east, c north-west, d north-east).
+Every spare input is on its cluster's ``TIELOx1`` (instance ``spare_..._tie``, net ``spare_..._low``), and every spare output is open.
+
+A metal fix on a copy changes wires and vias from M1 up and no base layer.
+It cuts the pins that it uses from the tie net, routes the new connections, and leaves every other spare tied.
+A spare flop's CLK is held low, so it is no clock sink in the views, and a fix that uses one joins CLK to a free-running ``core_clk`` leaf near the signal that it samples.
+Such a fix changes the block's own timing, so its release comes with new views, and a top reads the fix's views, not release 1.4's.
+Because the fix changes the slice and not the top, every one of the 32 copies takes the same metal masks, and no top wiring is touched, since the top routes no signal over a copy (see Layers over the block).
+
+A top must not remove, resize or move the spares, their ties or the fill around them, and must not take a spare output as a driver.
+Top-level fill, decap or a top's own spare cells never go inside the block's outline.
+A top-level LVS or netlist reads the spares as ordinary cells with constant inputs, and the block's netlist view holds them.
+The timing views have no arc through a spare, since no spare connects to a port.
+
 Sources and open points
 =======================
 

@@ -1066,7 +1066,7 @@ Each quarter of a square that holds a lane cell also gets a fast set, nearest th
 Logic cells here are all cells but buffers, ties, taps, fill, decap and the cells of the clock trees.
 
 Each square takes its region from the unit that holds most of its logic cells in release 1.3.
-With the layout of release 1.3 that gives 63 logic clusters and 52 fast sets.
+With the layout of release 1.3 that gives 63 logic clusters and 98 fast sets.
 
 .. list-table::
    :header-rows: 1
@@ -1084,9 +1084,10 @@ With the layout of release 1.3 that gives 63 logic clusters and 52 fast sets.
    * - Register block on ``cfg_clk``
      - 4
 
-The 63 clusters hold 945 spares and the 52 fast sets 260, with 115 ties.
-The 1,205 spares are 1.5% of the 80,967 logic cells of release 1.3, above the usual 1% because of the fast sets, which take a fifth of them for the loop alone.
-They cover 162 um2, 0.67% of the free area, which fill and decap give up.
+The 63 clusters hold 945 spares and the 98 fast sets 490, with 161 ties.
+The 1,435 spares are 1.8% of the 80,967 logic cells of release 1.3, above the usual 1% because of the fast sets, which take a third of them for the loop alone.
+The logic clusters alone are 1.2%.
+The spares and ties cover 171 um2, 0.71% of the free area, which fill and decap give up.
 
 The lanes are not where the floorplan's regions first put them, because the placer spread them along the east half and into the gap between the north bank pairs, and the grid follows the placement rather than the plan.
 Each logic cluster holds nine gates that can serve as a two-input gate (NAND2, NOR2, AOI21, OAI21, AO21, OA21, AOI22, AO22 and XOR2), two three-input gates and two inverters.

@@ -205,7 +205,7 @@ dict for {name cluster} $clusters {
     lappend cells {*}[lrange $item 0 1]
   }
   set number {}
-  set net [odb::dbNet_create $block spare_${name}_tie]
+  set net [odb::dbNet_create $block spare_${name}_low]
   foreach {kind master_name} $cells {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {

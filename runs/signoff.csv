@@ -53,3 +53,21 @@ rop_slice-power,synth_cells,87866
 rop_slice-power,throughput_of_peak,1
 rop_slice-power,timed_endpoints,52100
 rop_slice-power,wire_length_um,582731
+rop_slice-spare,bench_cycles,18262
+rop_slice-spare,bench_lanes,3
+rop_slice-spare,bench_pixels_per_kcycle,375
+rop_slice-spare,cell_area_um2,12229.8
+rop_slice-spare,core_area_um2,31370.2
+rop_slice-spare,die_area_um2,32140.3
+rop_slice-spare,die_aspect_ratio,1.06304
+rop_slice-spare,excepted_endpoints,1836
+rop_slice-spare,exceptions,8
+rop_slice-spare,hold_slack_ns,0.006089
+rop_slice-spare,max_delays_ns,11.111
+rop_slice-spare,period_ns,1.111
+rop_slice-spare,power_mw,63.5105
+rop_slice-spare,setup_slack_ns,0.011053
+rop_slice-spare,synth_cells,87866
+rop_slice-spare,throughput_of_peak,1
+rop_slice-spare,timed_endpoints,52100
+rop_slice-spare,wire_length_um,583588

@@ -18,6 +18,9 @@ proc kind {inst} {
   if {$type eq "CORE_WELLTAP"} {
     return tap
   }
+  if {[string match spare_* [$inst getName]]} {
+    return spare
+  }
   if {$type eq "CORE_SPACER"} {
     return [expr {[string match DECAP* [$master getName]] ? "decap" : "fill"}]
   }
@@ -30,7 +33,7 @@ proc kind {inst} {
   return logic
 }
 
-foreach kind {logic hold tie tap fill decap sram} {
+foreach kind {logic hold tie spare tap fill decap sram} {
   set count($kind) 0
   set area($kind) 0.0
 }
@@ -40,6 +43,6 @@ foreach inst [$block getInsts] {
   incr count($kind)
   set area($kind) [expr {$area($kind) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-foreach kind {logic hold tie tap fill decap sram} {
+foreach kind {logic hold tie spare tap fill decap sram} {
   puts [format "cell_area: %-6s %7d cells %10.2f um2" $kind $count($kind) $area($kind)]
 }

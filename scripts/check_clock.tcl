@@ -65,7 +65,8 @@ foreach pin [all_registers -clock_pins] {
 
   # A spare flop's clock pin is tied low until a metal fix joins it to a leaf, so it is not a sink. Timing
   # reports it as unclocked, and such a pin must be a spare's and sit on its cluster's tie.
-  set inst_name [get_full_name [get_property $pin instance]]
+  set pin_name [get_full_name $pin]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
   if {[string match spare_* $inst_name] && ![llength $clocks]} {
     incr spare_flops
     set net [[[[ord::get_db_block] findInst $inst_name] findITerm CLK] getNet]

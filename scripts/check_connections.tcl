@@ -129,7 +129,7 @@ if {[info exists ::env(ROP_ADDED)]} {
       dict set after $name "(removed)"
     }
   }
-  puts "NOTE  connections: $added added cells match $::env(ROP_ADDED) and are left out"
+  puts "NOTE  connections: $added added cells, buffers aside, match $::env(ROP_ADDED) and are left out"
 }
 foreach name [lrange $changed 0 19] {
   puts "changed $name: [dict get $before $name] -> [dict get $after $name]"

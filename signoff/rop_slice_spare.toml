@@ -15,11 +15,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 except = ["spare_*"]
 reason = "spare cells and the tie cells that hold their inputs are added by the ECO, and no other cell or connection changes"
 
-# Every spare's inputs are tied low and its output is left open, so each spare output is a constant.
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells wait, inputs tied low and outputs open, for a metal-only fix"
+# The spares' outputs are constant and open, and the structure check lists constant outputs of ports only, so
+# they need no [[allow]]: one naming spare_* matched no finding and failed the check on the placement trial.
 
 [[goal]]
 figure = "power_mw"

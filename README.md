@@ -117,8 +117,7 @@ build folder, then `signoff run signoff/rop_slice_minmax.toml --release`. The fi
 | `core_clk` skew | 60 ps SS, 40 ps FF | 47.9 ps, 38.9 ps | 47.5, 38.8 ps | `scripts/check_clock.tcl` |
 | `core_clk` insertion | 400 ps SS, 250 ps FF | 399.8 ps, 235.7 ps | 399.3, 235.5 ps | `scripts/check_clock.tcl` |
 | timing models | no port group more optimistic than the block by 10 ps | 8.00 ps at SS, 5.95 ps at FF | 2.80, 5.66 ps (load counted twice) | `make views-check` |
-| own checks | pass | 9 passed, 0 failed | 9 passed | `make signoff` | release 1.1's flow from RTL to GDS, the minmax ECO on its database and the power ECO on that one, then `make signoff-checks`: `signoff run` of the three configurations side by side, and on the power ECO's layout the scan shift simulation, the four-state simulation of the patched RTL, the own layout, clock, floorplan and connection checks, and `make views` |
-| `make eco-power` | the power ECO alone (`flow/power_eco.tcl` on release 1.2's routed database, then the final report and GDS of the flow variant `power`); `POWER_VARIANT=name` and `ROP_ECO_STOP=placement` run a trial that stops before routing |
+| own checks | pass | 9 passed, 0 failed | 9 passed | `make signoff` |
 
 The ECO's own goals, set from the estimate before the run, are cells added at most 2,800, removed at most
 1,250, moved 0 and nets routed again at most 6,000 (`signoff/rop_slice_minmax.toml`).
@@ -291,11 +290,14 @@ The project needs the `signoff` command, which is its sign-off, and OpenROAD wit
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs, as steps side by side with a log and verdict each in `build/ci`: the flow to global placement, the early sign-off run on it, then legalization and the floorplan check; the lock, design and bench of release 1.1, its coverage and its mutants as three sign-off runs; the model's arithmetic check, the four-state simulation and the Murphi models; the lock, design and bench of release 1.2 with its arithmetic check and lane test on the patched copy; and the lock of `rop_slice-power`, whose design and bench are release 1.2's |
-| `make signoff` | release 1.1's flow from RTL to GDS, the minmax ECO on its database, `signoff run` of both configurations side by side, then on the ECO's layout the scan shift simulation, the four-state simulation of the patched RTL, the own layout, clock, floorplan and connection checks, and `make views` |
+| `make ci` | the test command that CI runs, as steps side by side with a log and verdict each in `build/ci`: the flow to global placement, the early sign-off run on it, then legalization and the floorplan check; the lock, design and bench of release 1.1, its coverage and its mutants as three sign-off runs; the model's arithmetic check, the four-state simulation and the Murphi models; the lock, design and bench of release 1.2 with its arithmetic check and lane test on the patched copy; and the locks of `rop_slice-power` and `rop_slice-spare`, whose design and bench are release 1.2's |
+| `make signoff` | release 1.1's flow from RTL to GDS, then the minmax, power and spare ECOs in turn, each on the database of the one before; once the last has ended, `signoff run` of the four configurations one after another (`SIGNOFF_PARALLEL=2` runs two at a time on a larger machine), and beside them, on the spare ECO's layout, the scan shift simulation, the four-state simulation of the patched RTL, the own layout, clock, floorplan and connection checks, and `make views`; a log and verdict for each step in `build/signoff-steps` |
+| `make signoff-checks` | the same sign-off runs, one after another, and own checks on layouts already built |
+| `make eco-spare` | the spare ECO alone after the earlier ones (`make spare-run` for the ECO by itself: `flow/spare_eco.tcl` on release 1.3's routed database, then the final report and GDS of the flow variant `spare`); `SPARE_VARIANT=name` and `ROP_ECO_STOP=placement` run a trial that stops before routing |
+| `make eco-power` | the power ECO after the earlier ones (`make power-run` for the ECO by itself on release 1.2's routed database, in the flow variant `power`); `POWER_VARIANT=name` and `ROP_ECO_STOP=placement` run a trial that stops before routing |
 | `make eco-minmax` | the ECO alone: `make minmax-source` (the patched copy in `build/minmax/source`), its synthesis, `scripts/eco_cones.py` and `flow/minmax_eco.tcl` on release 1.1's routed database, then the final report and GDS of the flow variant `minmax` |
 | `make sign-lock-minmax`, `make arith-minmax`, `make fma-minmax` | the lock, design and bench of `rop_slice-minmax`, the model's arithmetic check and the lane test, on the patched copy |
-| `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF abstract, netlist, parasitics, and at SS and FF the late and early Liberty models and the resolved `func` and `shift` constraints, with the reference model's sources), then `make views-check`, which holds the abstract to the ports and pin sides and times the Liberty models against the signed-off block with its derates (`runs/views.rst`) |
+| `make views` | the hand-off views of the final layout in `build/views` (GDS, LEF abstract, netlist, the spare cell list, parasitics, and at SS and FF the late and early Liberty models and the resolved `func` and `shift` constraints, with the reference model's sources), then `make views-check`, which holds the abstract to the ports and pin sides and times the Liberty models against the signed-off block with its derates (`runs/views.rst`) |
 | `make model` | the Murphi models |
 | `make units`, `make fma` | the unit benches |
 
