@@ -295,7 +295,7 @@ Spare cells
 
 Release 1.4 adds spare cells to release 1.3's routed database for metal-only fixes (the specification's Spare cells section).
 The plan was worked through on the placement trial of the first plan (``6_0_placed.odb`` of the variant ``sparetrial``, with 63 logic clusters and 52 fast sets) and on release 1.3's routed database and extraction, with timing sessions at SS and FF, database queries and the sign-off command's help.
-Rows R44, R48, R50, R51 and R56 were reasoned from the RTL, the routed netlist and that help and were not run.
+Rows R44, R47, R48, R50, R51, R55 and R56 were reasoned from the RTL, the routed netlist, the help and the checks' code, and were not run (R44 was then shown by the structure check). The added clock wire of R49 is estimated.
 
 .. list-table::
    :header-rows: 1

@@ -1114,12 +1114,12 @@ The ID and sticky-bit fixes end at registers on ``cfg_clk``, and the factor stag
 Ties, clocks and scan
 ---------------------
 
-Each cluster and each fast set has its own TIELOx1, and every input pin of its spares is on that tie's net.
+Each cluster and each fast set has its own TIELOx1 (``spare_<cluster>_tie``), and every input pin of its spares is on that tie's net (``spare_<cluster>_low``).
 Every spare output is left open.
 A fix cuts the pins it uses from the tie net in metal, and the other spares stay tied.
 
 The spare flop's CLK is held low, so it sees no edge, is no clock sink, adds no load to the tree and takes no clock power.
-Timing therefore reports it as an unclocked register.
+Timing therefore reports it as an unclocked register, whose clock pin is constant.
 SE low selects D, and SI and D are held low too, so the flop keeps a constant state once it has been clocked and has no path to or from any other register.
 The spare flops are on no scan chain, because adding them would rewire the chains of release 1.3, and the eight chains keep their lengths.
 A spare flop that a fix puts into use stays off the chains, so its state is not covered by scan.

@@ -45,6 +45,8 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `power2`_                  ECO, sign-off fail   +22.6     0          +6.8      0         0    10,835.3    42a1014
 `power3`_                  ECO, routed          -2.4      n/a        n/a       0         0    10,835.3    94ad3e1
 `power`_                   ECO, sign-off        +10.7     0          +5.4      0         0    10,835.3    662f455
+`spare-trials`_            ECO trials           n/a       n/a        n/a       n/a       n/a  10,835.3    f63ecdb+
+`spare`_                   ECO, sign-off        +11.1     0          +6.1      0         0    10,835.3    52af6aa
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -77,5 +79,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _power2: power.rst
 .. _power3: power.rst
 .. _power: power.rst
+.. _spare-trials: spare.rst
+.. _spare: spare.rst
 
 The hand-off views of the run6 layout and their check are recorded in ``views.rst``.

@@ -210,6 +210,15 @@ views`` with its check (7.99 ps at SS, 5.95 ps at FF). ``make signoff`` itself w
 power ECO ran four times at later commits in that build folder, and the three sign-off runs did not run side by
 side (one of them was stopped by the kernel for memory when all three ran beside a routing run).
 
+Correction: a later ``make signoff`` from a clean clone of b7868ae with an empty build folder ran for 227
+minutes, rebuilt releases 1.1, 1.2 and 1.3 with every figure of the table below equal, and gave ``SIGNOFF PASS
+rop_slice: 29 passed`` and ``SIGNOFF PASS rop_slice-power: 29 passed``, with every own check passing. The
+command failed only because the kernel stopped one tile of the routing check of ``rop_slice-minmax`` for memory
+(``anon-rss:9530304kB``), while the three configurations ran side by side at ``-j 5`` with up to 42.7 GB of 47 GB
+in use and no flow beside them. That check alone then passed in 8 minutes. Three sign-off runs side by side
+therefore do not fit the machine on their own, and the routing run was not the cause. Release 1.4's ``make
+signoff`` runs them one after another (``runs/spare.rst``).
+
 =========================================  ================  ================
 figure                                      release 1.2       release 1.3
 =========================================  ================  ================
@@ -250,11 +259,15 @@ resized cells lie in 271 windows, of which the run drew 68; ``runs/power_drc_win
 drawn. No further draw with ``--seed`` was run on this layout. One draw (``--seed 2``) ran on the second
 attempt's layout and passed.
 
+Release 1.4 keeps these cells in their places, and the draws on its layout (the record run and seeds 2 to 14,
+``runs/spare.rst``) reached all but 15 of the 271 windows. ``runs/power_drc_windows.txt`` is now written from
+the draws of both layouts and names those 15.
+
 Not checked
 -----------
 
 * ``make signoff`` in one piece from a clean clone, as above.
 * Hold after routing inside the ECO: the script reads hold only on release 1.2's wires, and sign-off's slack
   check is the only reading of the routed hold.
-* 203 of the 271 rule-deck windows with resized cells.
+* 203 of the 271 rule-deck windows with resized cells on this layout (15 after the draws on release 1.4's).
 * The reason why the third attempt's rule for launching leaves missed the failing path.

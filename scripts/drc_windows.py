@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # $PYTHON_EXE scripts/drc_windows.py [--cells LIST] OUT_FOLDER...  (the --out folders of sign-off runs with drc,
-# one a seed; LIST holds cells as name, master and centre x and y in um, for example an ECO's new cells)
+# one a seed; LIST holds cells as name, master and centre x and y in um, for example an ECO's new cells, or as
+# the views' spare list, with the cluster before a lower-left x and y; lines that start with # are skipped)
 import glob
 import math
 import sys
@@ -40,9 +41,14 @@ if arguments[:1] == ["--cells"]:
     with open(arguments[1]) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 4:
+            if line.startswith("#"):
+                continue
+            if len(fields) == 4:
+                cells.append((fields[0], float(fields[2]), float(fields[3])))
+            elif len(fields) == 5:
+                cells.append((fields[0], float(fields[3]), float(fields[4])))
+            else:
                 fail(f"{arguments[1]}:{number}: unparsed line")
-            cells.append((fields[0], float(fields[2]), float(fields[3])))
     if not cells:
         fail(f"{arguments[1]} lists no cell")
     arguments = arguments[2:]

@@ -6,10 +6,71 @@ loads and writes back the tile through a fill port and an evict port. Blend stat
 AXI4-Lite register port on `cfg_clk`. The slice is one flat ASAP7 block at 900 MHz (`core_clk`, 1.111 ns) at
 SS, and the GPU carries 32 of them.
 
-![rop_slice with the cells of the power ECO marked: resized clock tree cells and slew drivers, and threshold swaps](runs/power.png)
+![rop_slice with the spare cells of release 1.4 marked: logic clusters in green, fast sets of the lanes in yellow](runs/spare.png)
 
 The specification, the interface, the integration notes for the GPU top and the design review table are in
 `doc/`. The run records are in `runs/`, with their table in `runs/index.rst`.
+
+## Release 1.4
+
+Release 1.4 is commit 52af6aa (`runs/spare.rst`), the one that its release run ran on. It adds spare cells to release 1.3's layout, so that a later change of function can be made in metal
+alone, and keeps release 1.2's function, RTL, bench and model. `make eco-spare` runs `flow/spare_eco.tcl` in the
+flow variant `spare` on release 1.3's routed database: it places a logic cluster (15 LVT spares of 14 kinds,
+the design's own scan flop among them) in every square of an 8 x 8 grid over the core that holds a logic cell,
+and a fast set (5 SLVT spares for the lanes' dependent-blend loop) in every quarter of a square that holds a lane
+cell, in free rows where fill and decap stood, with every other cell fixed. Each spare's inputs are tied to its
+cluster's `TIELOx1` and its outputs are open, so a spare flop is no clock sink and no spare is on a scan chain.
+The script routes the 161 tie nets incrementally and fills again. The plan, the four fixes that it is sized for,
+its reach (26 um to a logic cluster from every logic cell, 13 um to a fast set from every lane cell) and the
+cost of a loop fix are the specification's Spare cells section, and the integration notes say how a metal fix
+uses the spares (`doc/integration.rst`, Spare cells). The views list them in `rop_slice_spares.txt`.
+
+On the ECO's layout, `signoff run signoff/rop_slice_spare.toml --record` gave `SIGNOFF PASS rop_slice-spare: 29
+passed; not applicable: antenna, rebuilt, levels, faults, record`, with the frozen check (0 changes in ports,
+pins, pin order, outline, placement, clock tree and logic, the prefix `spare_` excepted) and every goal passed.
+Every own check passed on it: scan shift (8 chains), the four-state simulation, the layout, clock (SS and FF),
+floorplan (with the spares held to the plan) and connection checks (against release 1.3's layout, the spare
+prefix the only exception), and `make views` with its check. The figures below are those of that run, whose
+records are commit 52af6aa (`runs/spare.rst`). At that commit, `signoff run signoff/rop_slice_spare.toml
+--release` gave `SIGNOFF PASS rop_slice-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
+the lock and record checks among them, and CI (`.ci/run`) passed on a fresh clone of it with no HOME (15 of 15
+steps, 12.6 minutes). The ECO took 37 minutes. The three earlier configurations were not run again for
+release 1.4: their layouts in that build folder, their configurations and the checks that judge them are those of
+release 1.3's records, where `rop_slice` passed with 29, `rop_slice-minmax` with 30 and `rop_slice-power` with 29
+(30 at its release run).
+
+| target | specification | release 1.4 (spare ECO) | release 1.3 | source |
+|---|---|---|---|---|
+| spare cells | a logic cluster in every square and a fast set in every lane quarter of the grid | 1,435 spares and 161 ties in 63 logic clusters and 98 fast sets, 1.8% of 80,967 logic cells | none | `flow/spare_eco.tcl` |
+| reach to a logic cluster, to a fast set | 26 um, 13 um | 23.9 um, 11.9 um | n/a | `scripts/check_floorplan.tcl` |
+| ECO cells added, removed, resized, moved; nets routed again | goals 3,200, 0, 0, 0; 480 | 1,596, 0, 0, 0; 446 | n/a | sign-off frozen, goals |
+| frozen ports, pins, pin order, outline, placement, clock tree, logic | 0 changes | 0 changes, the spares excepted | n/a | sign-off frozen |
+| workload power at TT | goal at most 65.0 mW | 63.51 mW (estimate) | 63.50 mW | sign-off power, goals |
+| clock network, sequential, combinational power; leakage | reported | 7.16, 15.18, 12.00 mW; 1.154 mW | 7.16, 15.18, 12.00; 1.149 mW | sign-off power |
+| `core_clk` at SS, setup | 1.111 ns, slack at least 0 | +11.05 ps | +10.72 ps | sign-off slack |
+| hold at FF, func and shift | slack at least 0 | +6.09 ps | +5.40 ps | sign-off slack |
+| hold at the SRAM inputs, FF | 20 ps margin in the flow | +23.43 ps (estimate) | +23.39 ps (estimate) | `scripts/hold_slacks.tcl` |
+| slew | at most 0.32 ns | 0.2694 ns at SS, 0.2770 ns at FF | 0.2694, 0.2765 ns | sign-off electrical |
+| clock slew at register pins | at most 60 ps | 40.3 ps at TT | 40.3 ps | sign-off clocks |
+| `core_clk` skew | 60 ps SS, 40 ps FF | 45.7 ps, 32.2 ps | 46.0, 32.4 ps | `scripts/check_clock.tcl` |
+| `core_clk` insertion | 400 ps SS, 250 ps FF | 395.7 ps, 229.2 ps | 395.7, 229.1 ps | `scripts/check_clock.tcl` |
+| `cfg_clk` middle from `core_clk`'s | 30 ps SS, 20 ps FF | 29.9 ps, 13.8 ps | 29.9, 13.9 ps | `scripts/check_clock.tcl` |
+| IR drop | at most 3% | 1.62% VDD, 1.99% VSS (estimate) | the same | sign-off ir |
+| SLVT share | at most 25% | 1,636 of 91,388 cells, 1.8% | 1,146 of 89,953, 1.3% | `scripts/check_layout.tcl` |
+| wire length | reported | 583,588 um | 582,731 um | sign-off |
+| fill and decap given up | reported | 170.75 um2 of decap (0.71% of the free area) | n/a | `scripts/cell_area.tcl` |
+| layout rules | clean | no violation in the 69 windows of the run, nor in 271 windows over 14 draws; 140 of the 150 windows with spares drawn | clean in 69 windows | sign-off drc |
+| timing models | no port group more optimistic than the block by 10 ps | 7.99 ps at SS, 5.95 ps at FF | the same | `make views-check` |
+| own checks | pass | 9 of 9 passed, one at a time | 9 passed | `make signoff-checks` steps |
+
+`make signoff` has not yet run in one piece for release 1.4, and one started on a clean clone of commit 52af6aa
+with an empty build folder had not ended when these figures were written. The command now builds release 1.1's database, runs the
+three ECOs in turn and then the four sign-off runs one after another, since the spare ECO's detailed routing
+peaked at 32.9 GB and one sign-off run at 26.7 GB of the machine's 47 GB (`runs/spare.rst`). From the measured
+parts, that takes about five and a half hours from an empty build folder: 213 minutes of flow (86 for release
+1.1, 10, 35, 45 and 37 for the four ECO steps) and four sign-off runs of about 31 minutes each. Release 1.4 is
+then rebuilt by `make signoff` in a clean clone of the release commit with an empty build folder, and `signoff run
+signoff/rop_slice_spare.toml --release`.
 
 ## Release 1.3
 
@@ -36,7 +97,10 @@ signoff/rop_slice_power.toml --release` gave `SIGNOFF PASS rop_slice-power: 30 p
 rebuilt, levels, faults`, the lock and record checks among them, and CI (`.ci/run`) passed on a fresh clone of
 commit 662f455, whose flow and checks are those of the release (14 of 14 steps, 13.1 minutes). `make signoff`
 was not run in one piece for release 1.3: the ECO ran four times in that build folder at later commits, and the
-three sign-off runs ran one after another (`runs/power.rst`). The figures below are those of the
+three sign-off runs ran one after another (`runs/power.rst`). A later `make signoff` from a clean clone of
+commit b7868ae rebuilt releases 1.1 to 1.3 in 227 minutes with every figure below equal, and failed only where
+the kernel stopped a routing tile for memory with its three sign-off runs side by side and no flow beside them
+(`runs/power.rst`, correction). The figures below are those of the
 `--record` run on the release layout.
 
 | target | specification | release 1.3 (power ECO) | release 1.2 | source |
@@ -192,6 +256,14 @@ the sources change.
 
 Closed:
 
+- Release 1.4, the spare ECO: 1,435 spares and 161 ties in 63 logic clusters and 98 fast sets, within 23.9 um
+  of every logic cell and 11.9 um of every lane cell, with `SIGNOFF PASS rop_slice-spare` (frozen check and
+  goals passed) and every own check passing on its layout, the figures of release 1.3 held (`runs/spare.rst`).
+  The design review's rows R43 to R57 cover the plan, and the faults they found (spares without supplies,
+  lane cells out of fast reach, the ID and STATUS recipes, the sticky flop's leaf, the loop cost, an
+  `[[allow]]` that matched nothing) are mended.
+- `make signoff` orders its sign-off runs by measured memory, after the last ECO and one after another, and
+  the Commands table gives each command of its release.
 - Release 1.3, the power ECO: workload power at TT 63.50 mW against the goal of 65.0 (release 1.2: 67.07), with
   every limit of the lock and target of the specification held. The configuration's frozen check and ECO goals
   passed, releases 1.1 and 1.2 still pass, and every own check passed on the ECO's layout (`runs/power.rst`).
@@ -235,14 +307,24 @@ Closed:
 
 Open:
 
+- Release 1.4: `make signoff` has not run in one piece from a clean clone (about five and a half hours by the
+  measured parts), and one started on a clean clone of commit 52af6aa had not ended when these figures were
+  written. Fourteen draws of the rule deck reached 140 of the 150 windows that hold spares, all clean, and
+  `runs/spare_drc_windows.txt` names the 10 never drawn. Nets routed again came to 446 against the goal of 480, 1.9 times the estimate,
+  because the router also reworked 279 wires near the new cells, 12 clock nets among them (the earliest
+  `core_clk` sink moved by 0.3 ps). None of the four fixes has been made: they are worked to cell lists in the
+  specification and by the review's timing sessions, and a loop fix into one of the 85 F1 registers with less
+  than 45 ps of setup needs a path with slack. A spare flop put into use is on no scan chain. The `cfg_clk`
+  middle still lies 29.9 ps from `core_clk`'s at SS against 30 ps, as in release 1.3. The three earlier
+  configurations were not run again for this release.
 - Release 1.3: the `cfg_clk` tree's middle is 29.9 ps from `core_clk`'s at SS against 30 ps. The ECO keeps
   `cfg_clk`'s cells, and three leaves that grew back to `BUFx12f` for setup put the earliest `core_clk` sinks
   at 349.7 ps, 3.3 ps ahead of the window that the script aims for. Setup at SS is +10.72 ps against +17.36 ps in
-  release 1.2, since the threshold swaps spend slack down to the flow's 10 ps margin. Of the 342 rule-deck
-  windows, the release run drew 69, and the windows with resized cells that were not drawn are listed in
-  `runs/power_drc_windows.txt`. The ECO times hold only before routing, on release 1.2's wires, where routing
+  release 1.2, since the threshold swaps spend slack down to the flow's 10 ps margin. Of the 271 rule-deck
+  windows with resized cells, 15 were drawn on neither the release 1.3 layout nor the release 1.4 layout, which
+  keeps those cells in place (`runs/power_drc_windows.txt`). The ECO times hold only before routing, on release 1.2's wires, where routing
   moved hold at FF by up to 4.1 ps in the second attempt (review row R34). The SRAM input hold (+23.39 ps at FF)
-  is an estimate.
+  is an estimate. Why the third attempt's rule for launching leaves missed the failing path was not found.
 - Hold at FF is met by 5.55 ps in release 1.2 (5.05 ps in release 1.1) on a scan input path (`scan_in[6]`), and
   every SRAM hold figure is an estimate.
 - The latest `core_clk` sink at SS is 0.2 ps inside its 400 ps target in release 1.2 (0.7 ps in release 1.1),
@@ -278,8 +360,8 @@ Open:
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
 | `flow/` | the flow configuration and its hook scripts, by stage |
 | `scripts/` | the project's own checks and reports of the placed and routed design |
-| `signoff/` | the sign-off configurations (`rop_slice`, `rop_slice-minmax`, `rop_slice-power` and their common part) and the specification's limits |
-| `eco/` | the patches of each ECO to the frozen sources (`eco/minmax`; the power ECO changes no source) |
+| `signoff/` | the sign-off configurations (`rop_slice`, `rop_slice-minmax`, `rop_slice-power`, `rop_slice-spare` and their common part) and the specification's limits |
+| `eco/` | the patches of each ECO to the frozen sources (`eco/minmax`; the power and spare ECOs change no source) |
 
 ## Tools
 
