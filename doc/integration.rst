@@ -26,6 +26,12 @@ Sign-off reads the port registers' mean arrival at 345.2 ps (``core_clk``) and 3
 The IR drop at that power is 1.62% on VDD and 1.99% on VSS (estimate).
 A top takes release 1.3's views from ``make views`` at the release commit, which writes them from the ``power`` database with release 1.2's reference model.
 
+Release 1.4 is an ECO on release 1.3's database that adds spare cells for metal-only fixes (see Spare cells and the run record ``spare.rst``).
+It keeps the function, ports, pins, outline, placement and clock tree, so the tables below stand for it as release 1.3's do.
+On its layout the clock check reads ``core_clk`` sinks at 350.0 to 395.7 ps at SS and 197.0 to 229.2 ps at FF (skew 45.7 and 32.2 ps), and the middle of ``cfg_clk``'s lies 29.9 and 13.8 ps after ``core_clk``'s, since the router reworked 12 clock nets near the new cells.
+Sign-off reads the workload power at 63.51 mW and the IR drop at 1.62% on VDD and 1.99% on VSS (estimates), and the views check within 7.99 ps at SS and 5.95 ps at FF, as for release 1.3.
+A top takes release 1.4's views from ``make views`` at the release commit, which writes them from the ``spare`` database.
+
 Run10 signed off, and it is the sign-off of release 1.1.
 ``signoff run --record`` printed::
 
