@@ -70,7 +70,7 @@ Routed run
 
 The third routed run (``make spare-run`` at commit 440c474 with the tie nets renamed, as committed in 52af6aa) took 37 minutes, with a peak of 33.7 GB.
 Detailed routing took 24.5 minutes on 8 threads and 32.9 GB, and went from 795 violations after its first pass to none in seven.
-The router routed the 161 tie nets and rerouted 279 existing nets near the new cells, among them 12 clock nets (``clknet_0_cfg_clk``, the ``core_clk_regs`` root and eight ``core_clk`` leaf nets), as the flow's tools do on any incremental route.
+The router routed the 161 tie nets and rerouted 279 existing nets near the new cells, among them 12 clock nets (``clknet_0_cfg_clk``, the ``core_clk_regs`` root and two of its branch nets, seven ``core_clk`` leaf nets and one delay-stage net), as the router does on any incremental route.
 The ECO itself creates and changes no clock net.
 
 ``signoff run signoff/rop_slice_spare.toml --record`` on that layout took 31 minutes at ``-j 12`` and printed::
@@ -187,7 +187,7 @@ The same draws hold the power ECO's resized cells in their places, so the window
 Not checked
 -----------
 
-* ``make signoff`` in one piece from a clean clone. One was started on a clean clone of 52af6aa with an empty build folder at 07:01 and had not ended when this record was written.
+* ``make signoff`` in one piece from a clean clone. One was started on a clean clone of 52af6aa with an empty build folder and stopped 86 minutes in, in release 1.1's detailed routing, to free the machine for a repeat of the spare ECO. It had not failed.
 * The 10 windows with spares and the 15 with the power ECO's resized cells that no draw reached.
 * None of the four fixes has been made on the layout. The review wired spare NAND2 cells into lane paths in timing sessions on the placement trial, with wires estimated from placement, and the other cases are worked on the netlist.
 * The clock nets that the router reworked were not held: the router moves them on any incremental route, and the clock figures above are the check of their effect.

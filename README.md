@@ -63,8 +63,9 @@ release 1.3's records, where `rop_slice` passed with 29, `rop_slice-minmax` with
 | timing models | no port group more optimistic than the block by 10 ps | 7.99 ps at SS, 5.95 ps at FF | the same | `make views-check` |
 | own checks | pass | 9 of 9 passed, one at a time | 9 passed | `make signoff-checks` steps |
 
-`make signoff` has not yet run in one piece for release 1.4, and one started on a clean clone of commit 52af6aa
-with an empty build folder had not ended when these figures were written. The command now builds release 1.1's database, runs the
+`make signoff` has not yet run in one piece for release 1.4. One started on a clean clone of commit 52af6aa with
+an empty build folder was stopped 86 minutes in, in release 1.1's detailed routing, to free the machine for a
+repeat of the spare ECO, and had not failed. The command now builds release 1.1's database, runs the
 three ECOs in turn and then the four sign-off runs one after another, since the spare ECO's detailed routing
 peaked at 32.9 GB and one sign-off run at 26.7 GB of the machine's 47 GB (`runs/spare.rst`). From the measured
 parts, that takes about five and a half hours from an empty build folder: 213 minutes of flow (86 for release
@@ -308,8 +309,8 @@ Closed:
 Open:
 
 - Release 1.4: `make signoff` has not run in one piece from a clean clone (about five and a half hours by the
-  measured parts), and one started on a clean clone of commit 52af6aa had not ended when these figures were
-  written. Fourteen draws of the rule deck reached 140 of the 150 windows that hold spares, all clean, and
+  measured parts), and one started on a clean clone of commit 52af6aa was stopped in release 1.1's flow.
+  Fourteen draws of the rule deck reached 140 of the 150 windows that hold spares, all clean, and
   `runs/spare_drc_windows.txt` names the 10 never drawn. Nets routed again came to 446 against the goal of 480, 1.9 times the estimate,
   because the router also reworked 279 wires near the new cells, 12 clock nets among them (the earliest
   `core_clk` sink moved by 0.3 ps). None of the four fixes has been made: they are worked to cell lists in the
