@@ -34,7 +34,8 @@ prefix the only exception), and `make views` with its check. The figures below a
 records are commit 52af6aa (`runs/spare.rst`). At that commit, `signoff run signoff/rop_slice_spare.toml
 --release` gave `SIGNOFF PASS rop_slice-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
 the lock and record checks among them, and CI (`.ci/run`) passed on a fresh clone of it with no HOME (15 of 15
-steps, 12.6 minutes). The ECO took 37 minutes. The three earlier configurations were not run again for
+steps, 12.6 minutes). The ECO took 37 minutes, and a repeat of it from the same start wrote the same DEF,
+netlist and SPEF, and a GDS that differs only in its date records. The three earlier configurations were not run again for
 release 1.4: their layouts in that build folder, their configurations and the checks that judge them are those of
 release 1.3's records, where `rop_slice` passed with 29, `rop_slice-minmax` with 30 and `rop_slice-power` with 29
 (30 at its release run).
