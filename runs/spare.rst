@@ -73,7 +73,7 @@ Detailed routing took 24.5 minutes on 8 threads and 32.9 GB, and went from 795 v
 The router routed the 161 tie nets and rerouted 279 existing nets near the new cells, among them 12 clock nets (``clknet_0_cfg_clk``, the ``core_clk_regs`` root and two of its branch nets, seven ``core_clk`` leaf nets and one delay-stage net), as the router does on any incremental route.
 The ECO itself creates and changes no clock net.
 
-A repeat of the ECO from the same start in a variant of its own (``make spare-run SPARE_VARIANT=sparecheck`` at commit b55c7c6, whose flow files are 52af6aa's) took the same seven passes of detailed routing and wrote the same DEF, netlist and SPEF, dates aside.
+A repeat of the ECO from the same start in a variant of its own (``make spare-run SPARE_VARIANT=sparecheck`` at commit c9092dc, whose flow files are 52af6aa's) took the same seven passes of detailed routing and wrote the same DEF, netlist and SPEF, dates aside.
 Its GDS has the same size and differs only in the 187 records that hold dates (the library's and each cell's ``BGNLIB`` and ``BGNSTR``).
 
 ``signoff run signoff/rop_slice_spare.toml --record`` on that layout took 31 minutes at ``-j 12`` and printed::
