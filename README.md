@@ -35,10 +35,11 @@ records are commit 52af6aa (`runs/spare.rst`). At that commit, `signoff run sign
 --release` gave `SIGNOFF PASS rop_slice-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults`,
 the lock and record checks among them, and CI (`.ci/run`) passed on a fresh clone of it with no HOME (15 of 15
 steps, 12.6 minutes). The ECO took 37 minutes, and a repeat of it from the same start wrote the same DEF,
-netlist and SPEF, and a GDS that differs only in its date records. The three earlier configurations were not run again for
-release 1.4: their layouts in that build folder, their configurations and the checks that judge them are those of
-release 1.3's records, where `rop_slice` passed with 29, `rop_slice-minmax` with 30 and `rop_slice-power` with 29
-(30 at its release run).
+netlist and SPEF, and a GDS that differs only in its date records. In the same build folder, at commit 3f56c41, `signoff run
+signoff/rop_slice_power.toml` on release 1.3's layout, which the ECO starts from, gave `SIGNOFF PASS
+rop_slice-power: 30 passed; not applicable: antenna, rebuilt, levels, faults`. `rop_slice` and
+`rop_slice-minmax` were not run again for release 1.4: their layouts, configurations and checks are those of
+release 1.3's records, where they passed with 29 and 30.
 
 | target | specification | release 1.4 (spare ECO) | release 1.3 | source |
 |---|---|---|---|---|
@@ -317,8 +318,8 @@ Open:
   `core_clk` sink moved by 0.3 ps). None of the four fixes has been made: they are worked to cell lists in the
   specification and by the review's timing sessions, and a loop fix into one of the 85 F1 registers with less
   than 45 ps of setup needs a path with slack. A spare flop put into use is on no scan chain. The `cfg_clk`
-  middle still lies 29.9 ps from `core_clk`'s at SS against 30 ps, as in release 1.3. The three earlier
-  configurations were not run again for this release.
+  middle still lies 29.9 ps from `core_clk`'s at SS against 30 ps, as in release 1.3. `rop_slice` and
+  `rop_slice-minmax` were not run again for this release.
 - Release 1.3: the `cfg_clk` tree's middle is 29.9 ps from `core_clk`'s at SS against 30 ps. The ECO keeps
   `cfg_clk`'s cells, and three leaves that grew back to `BUFx12f` for setup put the earliest `core_clk` sinks
   at 349.7 ps, 3.3 ps ahead of the window that the script aims for. Setup at SS is +10.72 ps against +17.36 ps in
