@@ -261,9 +261,10 @@ One write and one read can be outstanding.
 ``axi_awready`` and ``axi_wready`` are high while no write is in progress.
 AW and W can arrive in either order or together, and each ready falls once its channel has been taken and rises again at the edge that completes the B handshake.
 ``axi_bvalid`` is held until ``axi_bready``.
-A read is answered in the cycle after its AR transfer, with ``axi_rvalid`` held until ``axi_rready``, and ``axi_arready`` is low from the AR transfer until the R transfer.
+A read is answered in the cycle after its AR transfer, with ``axi_rvalid`` held until ``axi_rready``, and ``axi_arready`` is high while no read is in progress, falls once AR has been taken and rises again at the edge that completes the R handshake.
 Reads are served while a command write waits for the core.
 Read data is sampled at the AR transfer, so a STATUS read shows the core state of that cycle.
+A read whose AR is taken at the edge that takes the later of a command write's AW and W does not yet see that write in CMD_BUSY or FLUSH_BUSY, and a read at any later edge does.
 
 Registers
 =========
@@ -334,7 +335,7 @@ Address bits [1:0] are ignored.
 Every other address, including 0x104 to 0x10C within each slot, reads 0 with SLVERR and ignores writes with SLVERR.
 Byte strobes apply to the RW registers.
 A write to TILE_*, SLOT_* or a command bit does not change anything until the core has acknowledged the command, and its B response is sent at that moment.
-A write to ID, a STATUS write without bit 1, and a FLUSH write without bit 0 do nothing and answer OKAY at once.
+A write to ID, and a STATUS or FLUSH write that is no command, do nothing and answer OKAY, and a write to any other address answers SLVERR, at the ``cfg_clk`` edge after the one that takes the later of AW and W.
 A SLOT or TILE write whose strobes leave every field unchanged is still a command and waits for the core.
 
 .. list-table:: STATUS
@@ -421,7 +422,7 @@ A SLOT or TILE write whose strobes leave every field unchanged is still a comman
      -
      - Read 0, writes ignored
 
-The reset value of SLOT_CTRL replaces the destination with the source.
+With its reset value (factors One and Zero, operation Add) a slot stores RN_t(0*d + s_t), which is the rounded source s_t wherever d is finite and s_t is not -0.
 From release 1.2, Min and Max return the other operand when exactly one of the source and the destination is a NaN of any kind, and the canonical NaN only when both are, as the rop_slice specification gives under Blend passes.
 Release 1.1 returned the canonical NaN when either was a NaN.
 A tile word that a fill beat has cleared to NaNs therefore takes the first number that a Min or Max blend brings, and then keeps the smaller or larger value over later blends.
@@ -531,7 +532,7 @@ The two reset inputs can be asserted and released in any order.
      - A write or read in progress gets no response.
    * - Pending command
      - Taken again after the reset ends. A flush already taken but not yet seen as acknowledged may run twice.
-     - Dropped and never acted on. The core ends any pause it had started for it.
+     - Dropped and never acted on, unless the core has already taken it. A FLUSH that the core has taken runs to its end and a CLEAR has already acted, whether or not the write gets its response. The core ends any pause it had started for it.
    * - Commands written during the reset
      - Wait and complete after the core reset ends
      - Not accepted (AXI ready outputs low)

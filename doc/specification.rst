@@ -110,6 +110,7 @@ The tile register selects one of two formats.
      - R [15:0], G [31:16], B [47:32], A [63:48]
 
 Both formats fill the 16 KiB of the eight banks exactly.
+A TILE write leaves the banks unchanged, so after a format change the old bits are read through the mapping of the new format.
 A quad at quad column qx (0 to 15) and quad row qy covers four pixels, numbered row-major.
 
 .. list-table::
@@ -518,6 +519,7 @@ Pipeline
 
 Cycles are ``core_clk`` cycles.
 A signal ``phase`` toggles every cycle and is cleared by the logic reset.
+Issue cycles are those in which ``phase`` is 1, so after a core reset the first cycle in which ``quad_ready`` is high is an issue cycle.
 Pass-1 cycles are of one parity and pass-2 cycles of the other.
 
 Stages
@@ -525,6 +527,7 @@ Stages
 
 Quads enter the quad buffer and fill beats the fill queue.
 The pixel sequencer takes at most one item per cycle, either a covered pixel or a fill beat, and passes it through the factor stage into the issue queue of ISSUE_DEPTH items.
+A quad with no covered pixel, or one that is dropped, leaves the quad buffer in one sequencer cycle, in which no item is emitted, and needs no queue credit.
 The factor stage works on each pixel ahead of the hazard compare.
 This is safe because the slot state cannot change while any quad is buffered or any pixel is in flight (see Commands), so factors computed for a pixel that then waits stay valid.
 Jobs issue from the queue into the lanes on every other cycle.
@@ -706,7 +709,7 @@ The hit is kept with the pixel in the queue.
 The hit stays valid while the pixel waits.
 An entry index can only be reassigned to a younger item, which cannot issue first, and an entry that has retired is seen as no longer busy, so the waiting pixel then reads the bank.
 
-The sequencer emits an item only when the issue queue plus the items in the sequencer and factor stages stay within ISSUE_DEPTH, and the busy entries plus the pixels in those stages stay within FLIGHT_ENTRIES.
+The sequencer emits an item only when the issue queue, counted before the issue of that cycle, plus the items in the sequencer, factor and H stages stay within ISSUE_DEPTH, and the busy entries plus the pixels in those stages stay within FLIGHT_ENTRIES.
 Neither the queue nor the ring can overflow.
 
 Fill ordering
@@ -726,12 +729,16 @@ Every younger pixel reads the bank at its own n+7 or later, after the fill write
 Pixels therefore never wait for fill beats, and fill beats are never producers of a hit.
 A fill beat waits only for older pixels, and younger items cannot pass it in the queue, so it cannot starve and the ordering cannot deadlock.
 
-Pixels write their banks in n+14, so a fill beat at the front of the queue issues no later than the first issue cycle at least 14 cycles after the last job of the last older pixel on its banks.
+Pixels write their banks in n+14 and keep their in-flight entry through that cycle.
+A fill beat at the front of the queue therefore issues no later than the first issue cycle that is at least 14 cycles after the last job of the last older pixel on its banks and at least 16 cycles after the last job of the last older pixel on its own word.
 Until then the items behind it wait as well, beats for other banks included.
+
 In a stream of single-pixel quads at the peak rate on the beat's bank pair, every older pixel writes the beat's banks.
-The fourth beat offered behind it is then taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 11 cycles after it, where k is the number of issue cycles of one such pixel, 2 at LANES 3 and 1 at LANES 4 and 5.
-That is 43, 27 and 35 cycles at LANES 3, 4 and 5, and a fill beat offered behind a full fill queue waits at the port for at most 4 cycles less.
-These two figures were measured on the RTL at each lane count and are held as rules by the bank-pair phase of the midtraffic run, so a change that lengthens the wait fails it, but the formula was fitted to the three counts and not derived from the schedule.
+Let k be the number of issue cycles of one such pixel, 2 at LANES 3 and 1 at LANES 4 and 5.
+When the beat is taken, the older pixels still to issue are at most QUAD_DEPTH in the quad buffer and ISSUE_DEPTH in the sequencer, factor and H stages and the issue queue, and under the schedule above the last of them issues its last job at most 2k(QUAD_DEPTH + ISSUE_DEPTH) - 4 cycles after the edge that takes the beat.
+The beat frees its fill queue entry in its issue cycle, and the fill port can take a beat again at the second edge from the start of that cycle.
+The fourth beat offered behind it is then taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 14 cycles after it, and 2 cycles sooner when no older pixel is on the beat's own word.
+That is 46, 30 and 38 cycles at LANES 3, 4 and 5, at either issue parity, and a fill beat offered behind a full fill queue is held at the port, with ``fill_valid`` high and no transfer, for at most 4 cycles less.
 
 Commands
 ========
@@ -760,6 +767,8 @@ The evict engine is idle when it has no read in progress and its queue and port 
      - As SLOT, but also waits until no flush is active and the evict engine is idle.
 
 ``quad_ready`` and ``fill_ready`` are computed from the next state of the pause and flush flags, so they fall in the cycle after the core takes a FLUSH or sees a SLOT or TILE request.
+A command request reaches the core at the second ``core_clk`` edge after the edge that takes the later of AW and W, unless the acknowledge of the previous command is still high.
+Then, during a SLOT or TILE write, and for a FLUSH that the core takes at once, no quad or fill beat is taken after the third ``core_clk`` edge from the edge that takes the write.
 Every quad and fill beat accepted before then is drained before the command acts.
 The evict engine starts when the slice is drained and reads one tile word (a bank pair) per cycle, as long as its queue of EVICT_DEPTH words has room for the reads in flight.
 If the request falls before it has been acknowledged, which happens only at a configuration reset, the core ends any pause and does not acknowledge.
@@ -767,7 +776,7 @@ If the request falls before it has been acknowledged, which happens only at a co
 A SLOT or TILE write taken while only fill beats arrive and no flush is active raises ``axi_bvalid`` at most 14 cycles after the edge that takes the later of its AW and W transfers.
 At most FILL_DEPTH beats are then left to drain, and they issue one per issue cycle.
 Quads taken before the pause add the time their pixels need to be written.
-``quad_ready`` and ``fill_ready`` are still low in the first cycle of ``axi_bvalid`` and high in the next, so neither port stays closed until a stream on the other has ended.
+``quad_ready`` and ``fill_ready`` are still low in the first ``core_clk`` cycle of ``axi_bvalid`` and high in the next ``core_clk`` cycle, so neither port stays closed until a stream on the other has ended.
 The 14 cycles were measured on the RTL at LANES 3, 4 and 5 and are held as a rule by the format phase of the commands run.
 
 The result is that every quad accepted before the B response of a SLOT or TILE write uses the old value and every quad accepted after it uses the new one.
@@ -1311,7 +1320,7 @@ Comparing the RTL against the reference model follows the symbolic verification 
    * - backpressure
      - Random ``evict_ready``, ``axi_bready`` and ``axi_rready``, and gaps in every valid
    * - midtraffic
-     - Fill beats, flushes and slot and tile writes in traffic. A fill beat and a quad to one pixel in the same and adjacent cycles in both orders, a fill beat behind quads waiting in the buffer, a tile write right after a flush with evict back-pressure, and a tile write during fill. Then a bank-pair phase: single-pixel FP32 quads at the peak rate on banks 0 and 1, with fill beats at pixel 0 of quads that the stream leaves alone and at the six idle banks, all offered back to back, with the beat wait and the fill port wait checked against the bounds under Fill ordering.
+     - Fill beats, flushes and slot and tile writes in traffic. A fill beat and a quad to one pixel in the same and adjacent cycles in both orders, a fill beat behind quads waiting in the buffer, a tile write right after a flush with evict back-pressure, and a tile write during fill. Then a bank-pair phase: single-pixel FP32 quads at the peak rate on banks 0 and 1, with fill beats at pixel 0 of quads that the stream leaves alone and at the six idle banks, all offered back to back, with the fill queue entry of each beat on banks 0 and 1 held to at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 11 cycles and the fill port wait to 4 cycles less. These checks are 3 cycles under the bounds under Fill ordering, because the phase's beats lie on words that no pixel of the stream covers and its bursts meet the stream on one issue parity only, where the wait reaches them.
    * - core_reset
      - Core reset alone in traffic, asserted at several points within a cycle, register values checked afterwards, a quad and a fill beat in the first cycle their ready is high, and a flush and a slot write issued while the core is in reset
    * - cfg_reset

@@ -259,6 +259,13 @@ the sources change.
 
 Closed:
 
+- The specification and the interface state what the design does where they had it wrong or left it open:
+  the fill beat behind a same-bank-pair stream (the fourth beat behind it taken within 2k(QUAD_DEPTH +
+  ISSUE_DEPTH) + 14 cycles, 46, 30 and 38 at `LANES` 3, 4 and 5, and 16 cycles after a pixel on the beat's own
+  word), the value that a slot stores with its reset state, a command that the core has taken when a
+  configuration reset drops it, the banks across a format change, and the cycles of command requests, write
+  responses, `axi_arready`, STATUS reads, quads with no covered pixel, the issue parity and the sequencer's
+  credit. The RTL, bench and layout are unchanged.
 - Release 1.4, the spare ECO: 1,435 spares and 161 ties in 63 logic clusters and 98 fast sets, within 23.9 um
   of every logic cell and 11.9 um of every lane cell, with `SIGNOFF PASS rop_slice-spare` (frozen check and
   goals passed) and every own check passing on its layout, the figures of release 1.3 held (`runs/spare.rst`).
@@ -347,7 +354,9 @@ Open:
   cases run at `LANES` 3 only, and the other open points of `runs/minmax.rst`.
 - Bench weaknesses are listed in `tb/pending`: a lane clock gate held open in idle cycles changes nothing a port
   shows (a survivor of an earlier mutant draw), a pixel held too long is seen only where the hold backs up to a
-  port, and two RTL assertions can fire before reset from a random start.
+  port, two RTL assertions can fire before reset from a random start, and the bank-pair phase holds the fill
+  wait to 3 cycles under the specification's bound, a figure that its stream reaches on its one issue parity,
+  so a change that moves the stream to the other parity fails it although the slice meets the specification.
 
 
 ## Repository
