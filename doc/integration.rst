@@ -433,7 +433,7 @@ The Resets section of the interface document gives its whole effect, and the cas
      - Quads and fill beats in flight are discarded and tile words they could touch are undefined. A flush stops and the words in the evict queue are lost. Registers keep their values, and a pending command is taken again after the reset.
      - Refills or discards the tile after the reset if its contents matter, and allows for a pending flush to run twice
    * - ``cfg_rst_n`` alone
-     - Registers return to their reset values and a pending command is dropped. An AXI write or read in progress gets no response. Quads and fill beats are still accepted, with the reset blend state.
+     - Registers return to their reset values and a pending command is dropped, unless the core has already taken it, in which case a FLUSH runs to its end and a CLEAR has acted. An AXI write or read in progress gets no response. Quads and fill beats are still accepted, with the reset blend state.
      - Resets its AXI master side with the slice or abandons the outstanding access, and writes the blend state again before sending quads that need it
 
 Port budgets
