@@ -335,7 +335,7 @@ Address bits [1:0] are ignored.
 Every other address, including 0x104 to 0x10C within each slot, reads 0 with SLVERR and ignores writes with SLVERR.
 Byte strobes apply to the RW registers.
 A write to TILE_*, SLOT_* or a command bit does not change anything until the core has acknowledged the command, and its B response is sent at that moment.
-A write to ID, and a STATUS or FLUSH write that is no command, do nothing and answer OKAY, and a write to any other address answers SLVERR, at the ``cfg_clk`` edge after the one that takes the later of AW and W.
+A write to ID, and a STATUS or FLUSH write that is no command, do nothing and answer OKAY, and a write to an address outside the register map answers SLVERR, at the ``cfg_clk`` edge after the one that takes the later of AW and W.
 A SLOT or TILE write whose strobes leave every field unchanged is still a command and waits for the core.
 
 .. list-table:: STATUS
