@@ -124,7 +124,7 @@ Neither shows a fault, so the design is unchanged, and each case now has a run o
    * - R16
      - Single-pixel quads (mask 0001) into an FP32 tile at the peak rate with four lanes. Every pixel is pixel 0, so banks 0 and 1 take a blend read in every cycle of one parity and a blend write in every cycle of the other. A fill beat for pixel 0 of another quad might never find a write cycle while the stream lasts, and once the fill queue is full ``fill_ready`` would stay low for the six idle banks too.
      - none
-     - No change. The beat is an item of the ordered stream and younger pixels cannot issue past it, so the writes to banks 0 and 1 end 14 cycles after the last older pixel's last job, and the beat issues then, or 2 cycles later where that pixel is on the beat's own word. The fourth beat behind it is taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 14 cycles after it, 30 cycles at LANES 4 and 46 and 38 at LANES 3 and 5, and a beat offered behind a full fill queue is held at the fill port for at most 4 cycles less. The quads kept flowing at 368 pixels per 1000 cycles at LANES 4 with one beat in eight on banks 0 and 1. The bound is stated under Fill ordering in the specification.
+     - No change. The beat is an item of the ordered stream and younger pixels cannot issue past it, so the writes to banks 0 and 1 end 14 cycles after the last older pixel's last job, and the beat issues then, or 2 cycles later where that pixel is on the beat's own word. The fourth beat behind it is taken at most 2k(QUAD_DEPTH + ISSUE_DEPTH) + 14 cycles after it, 30 cycles at LANES 4 and 46 and 38 at LANES 3 and 5, and a beat offered behind a full fill queue is held at the fill port for at most 4 cycles less. The quads kept flowing at 368 pixels per 1000 cycles with one beat in eight on banks 0 and 1. The bound is stated under Fill ordering in the specification.
      - bank-pair phase of the midtraffic run, at LANES 3, 4 and 5
    * - R17
      - A TILE_FORMAT write from FP32 to FP16 while a fill beat is offered every cycle. The write might wait behind the fill stream while the beats take the old format, and a SLOT write in the same stream might keep ``quad_ready`` low until the stream ends.
