@@ -47,6 +47,7 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 `power`_                   ECO, sign-off        +10.7     0          +5.4      0         0    10,835.3    662f455
 `spare-trials`_            ECO trials           n/a       n/a        n/a       n/a       n/a  10,835.3    f63ecdb+
 `spare`_                   ECO, sign-off        +11.1     0          +6.1      0         0    10,835.3    52af6aa
+`spare-clean`_             clean, one command   +11.1     0          +6.1      0         0    10,835.3    e263260
 =========================  ===================  ========  =========  ========  ========  ===  ==========  =======
 
 .. _stand-in: floorplan.rst
@@ -81,5 +82,6 @@ run                        stage reached        WNS ps    TNS ps     hold ps   o
 .. _power: power.rst
 .. _spare-trials: spare.rst
 .. _spare: spare.rst
+.. _spare-clean: spare.rst
 
 The hand-off views of the run6 layout and their check are recorded in ``views.rst``.

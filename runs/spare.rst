@@ -171,7 +171,17 @@ This release measured its parts in the build folder of the release 1.3 runs, wit
 Two sign-off runs together could therefore reach about 50 GB, and one beside an ECO's routing about 60 GB.
 ``make signoff`` now runs the flow steps first (release 1.1's database, then the three ECOs), then the four sign-off runs one after another at ``-j 12``, with the own checks of the spare layout beside them, and keeps a log and verdict for each step in ``build/signoff-steps``.
 By the measured parts that takes about five and a half hours: 86 minutes for release 1.1's flow, about 10, 35 and 45 for its ECO, the minmax and the power ECOs (release 1.3's records), 37 for the spare ECO, and four sign-off runs of about 31 minutes.
-That whole command has not been run yet.
+On a clean clone of e263260 (release 1.4's sources and flow, with later records only) with an empty build folder and no HOME, the whole command ran in 306 minutes and printed ``signoff: 9 passed, 0 failed``.
+The flow steps took 96 minutes for release 1.1's database with its ECO, then 38, 36 and 38 for the minmax, power and spare ECOs, and the four sign-off runs 23, 26, 26 and 23 minutes, with the machine's use at most 33.3 GB in one-minute samples.
+
+.. code-block:: text
+
+   SIGNOFF PASS rop_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-minmax: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rop_slice-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure of the spare run equals the record in ``runs/signoff.csv`` (setup +11.053 ps, hold +6.089 ps, 63.51 mW, 583,588 um), release 1.1's run gave its recorded +17.7 ps and +5.0 ps, and the own checks beside the runs (9 of 9) gave the clock, layout, scan and views figures of the table above.
 
 Release run
 -----------
@@ -190,7 +200,6 @@ The same draws hold the power ECO's resized cells in their places, so the window
 Not checked
 -----------
 
-* ``make signoff`` in one piece from a clean clone. One was started on a clean clone of 52af6aa with an empty build folder and stopped 86 minutes in, in release 1.1's detailed routing, to free the machine for a repeat of the spare ECO. It had not failed.
 * The 10 windows with spares and the 15 with the power ECO's resized cells that no draw reached.
 * None of the four fixes has been made on the layout. The review wired spare NAND2 cells into lane paths in timing sessions on the placement trial, with wires estimated from placement, and the other cases are worked on the netlist.
 * The clock nets that the router reworked were not held: the router moves them on any incremental route, and the clock figures above are the check of their effect.

@@ -38,8 +38,8 @@ steps, 12.6 minutes). The ECO took 37 minutes, and a repeat of it from the same 
 netlist and SPEF, and a GDS that differs only in its date records. In the same build folder, at commit 3f56c41, `signoff run
 signoff/rop_slice_power.toml` on release 1.3's layout, which the ECO starts from, gave `SIGNOFF PASS
 rop_slice-power: 30 passed; not applicable: antenna, rebuilt, levels, faults`. `rop_slice` and
-`rop_slice-minmax` were not run again for release 1.4: their layouts, configurations and checks are those of
-release 1.3's records, where they passed with 29 and 30.
+`rop_slice-minmax`, whose layouts and configurations release 1.4 keeps, passed again with 29 and 30 in the
+`make signoff` below.
 
 | target | specification | release 1.4 (spare ECO) | release 1.3 | source |
 |---|---|---|---|---|
@@ -65,15 +65,12 @@ release 1.3's records, where they passed with 29 and 30.
 | timing models | no port group more optimistic than the block by 10 ps | 7.99 ps at SS, 5.95 ps at FF | the same | `make views-check` |
 | own checks | pass | 9 of 9 passed, one at a time | 9 passed | `make signoff-checks` steps |
 
-`make signoff` has not yet run in one piece for release 1.4. One started on a clean clone of commit 52af6aa with
-an empty build folder was stopped 86 minutes in, in release 1.1's detailed routing, to free the machine for a
-repeat of the spare ECO, and had not failed. The command now builds release 1.1's database, runs the
-three ECOs in turn and then the four sign-off runs one after another, since the spare ECO's detailed routing
-peaked at 32.9 GB and one sign-off run at 26.7 GB of the machine's 47 GB (`runs/spare.rst`). From the measured
-parts, that takes about five and a half hours from an empty build folder: 213 minutes of flow (86 for release
-1.1, 10, 35, 45 and 37 for the four ECO steps) and four sign-off runs of about 31 minutes each. Release 1.4 is
-then rebuilt by `make signoff` in a clean clone of the release commit with an empty build folder, and `signoff run
-signoff/rop_slice_spare.toml --release`.
+`make signoff` ran in one piece on a clean clone of commit e263260 (release 1.4's sources and flow) with an
+empty build folder and no HOME: 306 minutes, `signoff: 9 passed, 0 failed`, with `SIGNOFF PASS` for
+`rop_slice` (29 passed), `rop_slice-minmax` (30), `rop_slice-power` (30) and `rop_slice-spare` (29), every own
+check passing, and every figure of the spare run equal to the record (`runs/spare.rst`, `make signoff`). It
+builds release 1.1's database, runs the three ECOs in turn and then the four sign-off runs one after another,
+and its machine use peaked at 33.3 GB of 47 GB.
 
 ## Release 1.3
 
@@ -273,7 +270,8 @@ Closed:
   lane cells out of fast reach, the ID and STATUS recipes, the sticky flop's leaf, the loop cost, an
   `[[allow]]` that matched nothing) are mended.
 - `make signoff` orders its sign-off runs by measured memory, after the last ECO and one after another, and
-  the Commands table gives each command of its release.
+  ran in one piece from a clean clone in 306 minutes with all four configurations signed off. The Commands
+  table gives each command of its release.
 - Release 1.3, the power ECO: workload power at TT 63.50 mW against the goal of 65.0 (release 1.2: 67.07), with
   every limit of the lock and target of the specification held. The configuration's frozen check and ECO goals
   passed, releases 1.1 and 1.2 still pass, and every own check passed on the ECO's layout (`runs/power.rst`).
@@ -317,16 +315,13 @@ Closed:
 
 Open:
 
-- Release 1.4: `make signoff` has not run in one piece from a clean clone (about five and a half hours by the
-  measured parts), and one started on a clean clone of commit 52af6aa was stopped in release 1.1's flow.
-  Fourteen draws of the rule deck reached 140 of the 150 windows that hold spares, all clean, and
+- Release 1.4: fourteen draws of the rule deck reached 140 of the 150 windows that hold spares, all clean, and
   `runs/spare_drc_windows.txt` names the 10 never drawn. Nets routed again came to 446 against the goal of 480, 1.9 times the estimate,
   because the router also reworked 279 wires near the new cells, 12 clock nets among them (the earliest
   `core_clk` sink moved by 0.3 ps). None of the four fixes has been made: they are worked to cell lists in the
   specification and by the review's timing sessions, and a loop fix into one of the 85 F1 registers with less
   than 45 ps of setup needs a path with slack. A spare flop put into use is on no scan chain. The `cfg_clk`
-  middle still lies 29.9 ps from `core_clk`'s at SS against 30 ps, as in release 1.3. `rop_slice` and
-  `rop_slice-minmax` were not run again for this release.
+  middle still lies 29.9 ps from `core_clk`'s at SS against 30 ps, as in release 1.3.
 - Release 1.3: the `cfg_clk` tree's middle is 29.9 ps from `core_clk`'s at SS against 30 ps. The ECO keeps
   `cfg_clk`'s cells, and three leaves that grew back to `BUFx12f` for setup put the earliest `core_clk` sinks
   at 349.7 ps, 3.3 ps ahead of the window that the script aims for. Setup at SS is +10.72 ps against +17.36 ps in
