@@ -182,6 +182,7 @@ The flow steps took 96 minutes for release 1.1's database with its ECO, then 38,
    SIGNOFF PASS rop_slice-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every figure of the spare run equals the record in ``runs/signoff.csv`` (setup +11.053 ps, hold +6.089 ps, 63.51 mW, 583,588 um), release 1.1's run gave its recorded +17.7 ps and +5.0 ps, and the own checks beside the runs (9 of 9) gave the clock, layout, scan and views figures of the table above.
+In the same clone and build folder, ``signoff run signoff/rop_slice_spare.toml --release`` then printed ``SIGNOFF PASS rop_slice-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in 20 minutes, with the record check's 20 items passed.
 
 Release run
 -----------

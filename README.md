@@ -70,7 +70,8 @@ empty build folder and no HOME: 306 minutes, `signoff: 9 passed, 0 failed`, with
 `rop_slice` (29 passed), `rop_slice-minmax` (30), `rop_slice-power` (30) and `rop_slice-spare` (29), every own
 check passing, and every figure of the spare run equal to the record (`runs/spare.rst`, `make signoff`). It
 builds release 1.1's database, runs the three ECOs in turn and then the four sign-off runs one after another,
-and its machine use peaked at 33.3 GB of 47 GB.
+and its machine use peaked at 33.3 GB of 47 GB. In that clone and build folder, `signoff run
+signoff/rop_slice_spare.toml --release` then gave `SIGNOFF PASS rop_slice-spare: 30 passed`.
 
 ## Release 1.3
 
