@@ -519,7 +519,8 @@ Pipeline
 
 Cycles are ``core_clk`` cycles.
 A signal ``phase`` toggles every cycle and is cleared by the logic reset.
-Issue cycles are those in which ``phase`` is 1, so after a core reset the first cycle in which ``quad_ready`` is high is an issue cycle.
+Issue cycles are those in which ``phase`` is 1.
+After a core reset the first of them is the cycle that starts at the sixth ``core_clk`` edge after ``core_rst_n`` is released (the first edge in test mode), which is also the cycle in which ``quad_ready`` rises unless a command that the core takes again after the reset holds it low.
 Pass-1 cycles are of one parity and pass-2 cycles of the other.
 
 Stages
@@ -822,7 +823,7 @@ The port stage is taken from ``s2`` and the logic stage from ``s3``.
 On assertion the handshake flops take the reset one edge before the logic behind them.
 A transfer accepted on that edge is taken by logic that is not yet in reset, and it is then treated like any transfer in flight at the reset.
 No port accepts a transfer while the logic behind it is in reset, and ready outputs stay low until that logic has left reset.
-``quad_ready`` and ``fill_ready`` are computed with the logic reset, so they stay low for one more cycle.
+``quad_ready`` and ``fill_ready`` are computed with the logic reset, so they stay low for one more cycle, and longer while a command that the core takes again after a core reset holds them low as given under Commands.
 The first cycle in which a ready output is high after a reset accepts a transfer normally.
 
 All resets are synchronous at the flops, because the ASAP7 scan flops have no asynchronous reset.
