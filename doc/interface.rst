@@ -542,5 +542,5 @@ The reset reaches the handshake flops one edge ahead of the logic.
 A transfer accepted at that edge counts as in flight at the reset.
 From the next edge until the logic has left reset, ``quad_ready``, ``fill_ready``, ``evict_valid`` and the AXI ready and valid outputs are low.
 
-After a core reset, ``quad_ready`` and ``fill_ready`` rise one cycle after the core logic has left reset, unless a command that the core takes again after the reset holds them low as the specification gives under Commands, and the first cycle in which each is high takes a transfer normally.
+After a core reset, ``quad_ready`` and ``fill_ready`` rise one cycle after the core logic has left reset, unless a command holds them low as the specification gives under Commands, and the first cycle in which each is high takes a transfer normally.
 After a configuration reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise once the register logic has left reset, and an access in their first high cycle is served normally, against the reset values of the registers.

@@ -520,7 +520,7 @@ Pipeline
 Cycles are ``core_clk`` cycles.
 A signal ``phase`` toggles every cycle and is cleared by the logic reset.
 Issue cycles are those in which ``phase`` is 1.
-After a core reset the first of them is the cycle that starts at the sixth ``core_clk`` edge after ``core_rst_n`` is released (the first edge in test mode), which is also the cycle in which ``quad_ready`` rises unless a command that the core takes again after the reset holds it low.
+After a core reset the first of them is the cycle that starts at the sixth ``core_clk`` edge after ``core_rst_n`` is released (the first edge in test mode), which is also the cycle in which ``quad_ready`` rises unless a command holds it low as given under Commands.
 Pass-1 cycles are of one parity and pass-2 cycles of the other.
 
 Stages
@@ -769,12 +769,13 @@ The evict engine is idle when it has no read in progress and its queue and port 
 
 ``quad_ready`` and ``fill_ready`` are computed from the next state of the pause and flush flags, so they fall in the cycle after the core takes a FLUSH or sees a SLOT or TILE request.
 A command request reaches the core at the second ``core_clk`` edge after the edge that takes the later of AW and W, unless the acknowledge of the previous command is still high.
-Then, during a SLOT or TILE write, and for a FLUSH that the core takes at once, no quad or fill beat is taken after the third ``core_clk`` edge from the edge that takes the write.
+After a core reset the core first sees a request in the cycle in which its logic leaves reset, the cycle before the first issue cycle, whether the command was pending across the reset or written during it.
+During a SLOT or TILE write, and for a FLUSH that the core takes at once, no quad or fill beat is taken after the third ``core_clk`` edge from the edge that takes the write.
 Every quad and fill beat accepted before then is drained before the command acts.
 The evict engine starts when the slice is drained and reads one tile word (a bank pair) per cycle, as long as its queue of EVICT_DEPTH words has room for the reads in flight.
 If the request falls before it has been acknowledged, which happens only at a configuration reset, the core ends any pause and does not acknowledge.
 
-A SLOT or TILE write taken while only fill beats arrive and no flush is active raises ``axi_bvalid`` at most 14 cycles after the edge that takes the later of its AW and W transfers.
+A SLOT or TILE write taken while the core logic is out of reset, only fill beats arrive and no flush is active raises ``axi_bvalid`` at most 14 cycles after the edge that takes the later of its AW and W transfers.
 At most FILL_DEPTH beats are then left to drain, and they issue one per issue cycle.
 Quads taken before the pause add the time their pixels need to be written.
 ``quad_ready`` and ``fill_ready`` are still low in the first ``core_clk`` cycle of ``axi_bvalid`` and high in the next ``core_clk`` cycle, so neither port stays closed until a stream on the other has ended.
@@ -823,7 +824,7 @@ The port stage is taken from ``s2`` and the logic stage from ``s3``.
 On assertion the handshake flops take the reset one edge before the logic behind them.
 A transfer accepted on that edge is taken by logic that is not yet in reset, and it is then treated like any transfer in flight at the reset.
 No port accepts a transfer while the logic behind it is in reset, and ready outputs stay low until that logic has left reset.
-``quad_ready`` and ``fill_ready`` are computed with the logic reset, so they stay low for one more cycle, and longer while a command that the core takes again after a core reset holds them low as given under Commands.
+``quad_ready`` and ``fill_ready`` are computed with the logic reset, so they stay low for one more cycle, and longer while a command holds them low as given under Commands.
 The first cycle in which a ready output is high after a reset accepts a transfer normally.
 
 All resets are synchronous at the flops, because the ASAP7 scan flops have no asynchronous reset.

@@ -263,9 +263,8 @@ Closed:
   word), the value that a slot stores with its reset state, a command that the core has taken when a
   configuration reset drops it, the banks across a format change, and the cycles of command requests, write
   responses, `axi_arready`, STATUS reads, quads with no covered pixel, the issue parity and the sequencer's
-  credit, and the first issue cycle and ready outputs after a core reset (the sixth `core_clk` edge after the
-  release, with a command that the core takes again after the reset holding the readies low). The RTL, bench
-  and layout are unchanged.
+  credit, and the first issue cycle, the ready outputs and the first command request that the core sees
+  after a core reset. The RTL, bench and layout are unchanged.
 - Release 1.4, the spare ECO: 1,435 spares and 161 ties in 63 logic clusters and 98 fast sets, within 23.9 um
   of every logic cell and 11.9 um of every lane cell, with `SIGNOFF PASS rop_slice-spare` (frozen check and
   goals passed) and every own check passing on its layout, the figures of release 1.3 held (`runs/spare.rst`).
